@@ -1,0 +1,422 @@
+=====================================
+cck_rsse specification
+=====================================
+
+Design
+======
+
+``cck_rsse`` is a reduced-state sequence estimator for 802.11b CCK at 11 Mb/s and
+5.5 Mb/s. It removes the intersymbol interference of a channel of up to nine
+chip-spaced taps by cancelling, for each of 64 survivors, the tail that the
+survivor's last codeword leaves in the current symbol, and then correlating the
+cleaned symbol with all 64 CCK codewords. It is one flat block in IHP SG13G2 with
+a core clock ``clk`` of 150 MHz and a ring clock ``clk_ring`` of 25 MHz.
+
+Chips arrive at 11 Mchip/s, so a symbol of eight chips lasts 109.09 core cycles.
+Every 109 cycles the block takes one symbol, updates its 64 survivors within
+``64/LANES + 12`` cycles, gives a tentative decision to the front end's carrier
+tracker on the west edge, and releases the decided bits of an older symbol on the
+east edge exactly 1,850 cycles after that symbol's last chip.
+
+``LANES`` is the sizing parameter, 4 in this design and legal from 2 to 5. All
+cycle numbers below are for four lanes unless a formula is given.
+
+Arithmetic
+==========
+
+Rounding and saturation
+-----------------------
+
+Every rounding in the block is to nearest with ties away from zero, and every
+saturation is symmetric. ``round(x / 2^k)`` for ``k > 0`` adds ``2^(k-1)`` to the
+magnitude, shifts the magnitude right by ``k`` and restores the sign.
+``sat(x, n)`` limits ``x`` to the range ``-n`` to ``n``.
+
+Input scaling
+-------------
+
+A transfer carries a 10-bit two's complement pair (``chip_i``, ``chip_q``). The
+ring field ``in_shift`` (0 to 3) sets the scale.
+
+=========  ============================================  ===================
+quantity   formula                                       range
+=========  ============================================  ===================
+chip r     sat(round(x / 2^(in_shift+1)), 127)           8 bits, -127..127
+tap h      sat(round(x / 2^in_shift), 255), or x if 0    9 bits, -255..255
+=========  ============================================  ===================
+
+A tap therefore carries one bit more than a chip. With ``in_shift`` at 0 a tap is
+taken as it is, clipped to plus or minus 255.
+
+Codewords
+---------
+
+The codeword index is ``c = 16 phi3 + 4 phi2 + phi4``, each phase in quarter turns
+(0 to 3). With phase 1 at zero the eight chips of codeword ``c`` are, with
+``j^n`` the n-th power of j:
+
+======  ==========================
+chip k  value
+======  ==========================
+0       j^(phi2 + phi3 + phi4)
+1       j^(phi3 + phi4)
+2       j^(phi2 + phi4)
+3       -j^(phi4)
+4       j^(phi2 + phi3)
+5       j^(phi3)
+6       -j^(phi2)
+7       1
+======  ==========================
+
+Chip 0 is sent first. The four codewords of 5.5 Mb/s have ``phi2`` of 1 or 3,
+``phi3`` of 0 and ``phi4`` of 0 or 2, so they are 4, 6, 12 and 14. The last eight
+chips of the Barker word (+1 -1 +1 +1 +1 -1 -1 -1) are codeword 8 turned by a half
+turn.
+
+Tails and energies
+------------------
+
+For every codeword ``c`` the tail that it leaves in the following symbol is, in
+tap units,
+
+``T(c)[k] = sum over m = k+1 .. 8 of h[m] c[8+k-m]``,  k = 0 .. 7
+
+where each product is a swap or negation of a tap. The stored tail is
+``t(c)[k] = sat(round(T(c)[k] / 2), 63)`` for I and Q separately, 7 bits each, in
+chip units. The energy ``E(c)`` is the sum over k of ``tI^2 + tQ^2``, at most
+63,504, and is stored as a 16-bit unsigned number.
+
+Branch term
+-----------
+
+A survivor ``s`` holds a metric ``M(s)`` (18 bits), an absolute phase ``p(s)``
+(quarter turns, 2 bits) and a valid bit. Its state, and its last codeword, is its
+index ``s``. For the received symbol ``r`` (eight chips) the survivor's rotated
+tail is ``u = j^p(s) t(s)``, and
+
+- ``y[k] = r[k] - u[k]``, 9 bits for I and Q,
+- ``X(s) = sum over k of (rI[k] uI[k] + rQ[k] uQ[k])``, at most 128,016 in magnitude,
+- ``Z(c) = sum over k of y[k] conj(c[k])``, at most 1,520 in each part,
+- ``m(c) = max(|Re Z(c)|, |Im Z(c)|)``,
+- ``phi1(c)``, the phase whose rotation ``Z(c) j^-phi1`` has the largest real part,
+  taken from the order Re Z (0), Im Z (1), -Re Z (2), -Im Z (3), with ties to the
+  lower phase.
+
+The branch term is
+
+``b(s, c) = clamp(E(s) - 2 X(s) - m(c) 2^(a+1), -32768, 32767)``
+
+where ``a`` is the ring field ``amp_exp`` (0 to 7), the exponent of the main
+path's nominal amplitude. The terms before the clamp fit in 22 bits. The
+candidate metric is ``M(s) + b(s, c)`` modulo 2^18, with ``b`` sign-extended.
+
+The weight ``2^(a+1)`` is the factor that expanding the squared distance
+``|y - 2^a j^phi1 c|^2`` gives. The terms common to all candidates of one symbol
+(``|r|^2`` and ``8 (2^a)^2``) are dropped.
+
+Modulo bound
+------------
+
+Metrics wrap modulo 2^18. Candidate ``A`` is better than candidate ``B`` when the
+18-bit difference ``A - B``, read as two's complement, is negative. This is exact
+while the true values differ by less than 2^17.
+
+The branch term spans 65,535. Every valid survivor feeds every active state, so
+the new metric of each state lies between ``Mmin - 32768`` and
+``M(best) + 32767 = Mmin + 32767``, and the survivor spread after any symbol is at
+most 65,535. The candidates of one symbol then span at most
+65,535 + 65,535 = 131,070, which is below 2^17 = 131,072 for every ring setting.
+A packet starts with one survivor, so the bound also holds in its first symbol.
+The reference model checks the unwrapped spread on every symbol, and the RTL
+asserts that every valid new metric lies within 65,535 of the best one.
+
+Compare-select
+--------------
+
+For each active state ``c`` the new survivor is the candidate with the lowest
+metric over all valid survivors ``s``. Ties go to the lower ``s``. The new
+survivor takes metric ``M(s) + b(s, c)``, phase ``phi1(c)`` as found for ``s``,
+and is valid. States that are not active at the packet's rate become invalid.
+Invalid survivors take part in no compare and in no best-state search.
+
+At 11 Mb/s all 64 states are active. At 5.5 Mb/s only states 4, 6, 12 and 14 are
+active, and candidates are formed only for those four codewords.
+
+The best state of a symbol is the valid state with the lowest new metric, by the
+same modulo compare, with ties to the lower state index.
+
+Start of a packet
+-----------------
+
+The front end delivers the last header symbol as +Barker, with the main path real
+and positive. Its last eight chips are codeword 8 at phase 2, so a packet starts
+with one valid survivor, state 8, phase 2, metric 0. All other survivors are
+invalid.
+
+Differential decoding
+---------------------
+
+Symbols of a packet are numbered from 0. The decision for state ``c`` at symbol
+``n`` holds its predecessor ``s`` and the phase step
+
+``delta = phi1(c) - p(s) - 2 q(n)``  modulo 4
+
+where ``q(n)`` is 1 when ``n`` is odd or ``n`` is 0, and 0 otherwise. The odd
+symbols carry the standard's extra half turn. Symbol 0 is referred to the phase of
+the Barker header symbol, which is the start survivor's phase plus a half turn.
+
+The bits of a symbol follow from its codeword and its step, with ``d0`` first in
+time:
+
+=========  ======================================  =============================
+rate       bits                                    from
+=========  ======================================  =============================
+both       d0 d1                                   delta 0: 00, 1: 01, 2: 11, 3: 10
+11 Mb/s    d2 d3, d4 d5, d6 d7                     2 d2 + d3 = phi2, 2 d4 + d5 =
+                                                   phi3, 2 d6 + d7 = phi4
+5.5 Mb/s   d2, d3                                  d2 = 1 when phi2 is 3, d3 = 1
+                                                   when phi4 is 2
+=========  ======================================  =============================
+
+``dec_data[i]`` carries ``d_i``. At 5.5 Mb/s ``dec_data[7:4]`` is zero.
+
+Packets
+=======
+
+Framing
+-------
+
+A packet is nine tap transfers (``chip_tap`` = 1, taps h0 to h8 in order)
+followed by its chip transfers (``chip_tap`` = 0), eight to a symbol, the last
+with ``chip_last`` = 1. The ring values that the core holds at the packet's first
+tap transfer apply to the whole packet.
+
+The port is always in one of four phases.
+
+=========  ===========================  ===================================
+phase      chip_ready                   a transfer
+=========  ===========================  ===================================
+idle       1                            tap: starts a packet as h0.
+                                        chip: accepted and discarded.
+taps       1                            tap: the next tap, and the ninth
+                                        starts the build. chip: discarded.
+build      0                            none.
+chips      1, except before a           chip: joins the symbol. tap: ends the
+           symbol's eighth chip (below) packet and starts the next as h0.
+=========  ===========================  ===================================
+
+``chip_last`` on a chip ends the packet. If that chip completes a symbol, the
+symbol is the packet's last. Otherwise the incomplete symbol is discarded and
+the last complete symbol, if any, is the packet's last. A tap in the chips phase
+does the same with its own symbol discarded. ``chip_last`` on a tap has no
+effect. A packet that ends with no complete symbol gives no output.
+
+Build phase
+-----------
+
+The build phase begins in the cycle after the ninth tap transfer. The tail
+builder starts in cycle ``B0 = max(T9 + 1, L + 25)``, where ``T9`` is the cycle of
+the ninth tap transfer and ``L`` the cycle of the last chip of the most recent
+symbol of any packet. At ``B0`` the survivors are set to the start state.
+``chip_ready`` is high again from cycle ``B0 + 80``.
+
+Symbol pacing
+-------------
+
+The eighth chip of a symbol is taken no sooner than 104 cycles after the eighth
+chip of the previous symbol, of this packet or an earlier one. While seven chips
+of a symbol are held, ``chip_ready`` is low until that cycle. At 11 Mchip/s chips
+come 13 or 14 cycles apart, so eight chips span at least 104 cycles and the port
+never stalls.
+
+Pipeline and cycle budget
+=========================
+
+Cycle 0 is the cycle in which a symbol's eighth chip transfers. The 64 survivors
+stream through the lanes in ``G = ceil(64/LANES)`` groups. Survivor ``s`` belongs
+to lane ``s mod LANES`` and group ``s div LANES``. A group with no valid survivor
+still takes its cycle, but its lanes are held still.
+
+=========  ======================================================================
+cycle      step
+=========  ======================================================================
+g          tail read of group g issued to each lane's tail table (group 0 is
+           read ahead, before cycle 0)
+1          chip rounding, symbol broadcast to the lane heads
+2+g        tail rotated by the survivor phase and subtracted from the chips
+3+g        transform stage 1 (16 complex sums), tail products
+4+g        transform stage 2 (32 complex sums), sum of products
+5+g        transform stage 3 (64 complex sums), phase pick
+6+g        branch terms and candidate metrics into the lane output register
+7+g        compare across the lanes in two levels, lowest lane on a tie
+8+g        running compare-select
+8+G        survivors and decision word updated (cycle 24)
+8+G..10+G  best-state search, two comparator levels a cycle
+11+G       tentative decision registered at the west edge
+12+G       ``tent_valid`` high for one cycle with ``tent_data`` (cycle 28)
+=========  ======================================================================
+
+At five lanes the compare across the lanes takes three levels and one more
+cycle, and every later step moves by one. The recursion, from the last chip to
+the tentative decision at the port, is therefore ``G + 12`` cycles (28 at four
+lanes, 26 at five, 44 at two), within the specification's ``64/LANES + 14``.
+
+The lane output register holds 64 candidates of 18 bits, each with its phase
+``phi1`` and its phase step ``delta`` (22 bits a codeword). The lane forms
+``delta`` because it holds the survivor's phase.
+
+Traceback and decided bits
+==========================
+
+Decision memory
+---------------
+
+The decision word of a symbol is 512 bits, 8 bits a state: the predecessor in
+bits 5:0 and the phase step in bits 7:6. It is written as four 128-bit words of
+16 states each, word ``w`` holding states ``16w`` to ``16w+15``, at address
+``4 (k mod 64) + w``, where ``k`` counts symbols since reset over all packets.
+Words 0 to 3 are written in cycles 25 to 28. At 5.5 Mb/s only word 0, which
+holds all four active states, is written, in cycle 25.
+
+Traceback
+---------
+
+When symbol ``n + 16`` of a packet has its best state (cycle 27), the traceback
+of symbol ``n`` starts from that state. Each step reads the entry of the current
+state at the current symbol, which gives the previous state and the step of the
+current symbol, and takes two cycles. Seventeen reads, from symbol ``n + 16``
+down to ``n``, give symbol ``n``'s codeword and step. The reads are issued in
+cycles 29, 31, ... 61, and the bits of symbol ``n`` are ready from cycle 64 of
+symbol ``n + 16``.
+
+When a packet ends, a final traceback starts from the best state of its last
+complete symbol and walks down to the oldest symbol of the packet not yet
+decided, deciding each symbol on its way. It starts in cycle
+``S = max(E + 2, Llast + 64)``, where ``E`` is the cycle of the transfer that
+ended the packet and ``Llast`` the last chip of its last complete symbol, so that
+it follows the ordinary traceback of that symbol. The symbol ``k`` below the last
+(0 for the last) is ready from cycle ``S + 2k + 3``.
+
+Decision writes and traceback reads never meet on the memory port, because
+symbols are at least 104 cycles apart, an ordinary traceback ends 64 cycles
+after its start symbol, and the next packet's first decision word comes more than
+100 cycles after the final traceback starts. The RTL asserts this.
+
+Release
+-------
+
+Decided symbols wait in a queue of 32 entries. Symbol ``n`` leaves, with
+``dec_valid`` high for one cycle, in cycle
+
+``R(n) = max(L(n) + 1850, ready(n), R(n-1) + 1)``
+
+where ``L(n)`` is the cycle of its last chip. ``dec_last`` marks the packet's last
+symbol. The offset ``D = 1850`` is the same for every symbol and both rates.
+
+The pacing window
+-----------------
+
+A symbol leaves on time, at ``L(n) + 1850``, whenever the sixteen symbols after
+it arrive within 1,786 cycles (``L(n+16) - L(n)`` at most 1,786), or its packet
+ends early enough for the final traceback. Nominal 11 Mchip/s pacing takes
+1,745.5 cycles, which leaves 40 cycles for stalls. Beyond the window the symbol
+leaves as soon as it is ready, by the formula above, and the ring's status bit
+``late`` is set. The order of symbols never changes.
+
+With symbols at least 104 cycles apart, at most 18 symbols wait for release at a
+time, so 32 entries suffice.
+
+Ring registers
+==============
+
+The ring is a 16-bit shift register on ``clk_ring``. With ``ring_shift`` high it
+shifts by one bit each rising edge, taking ``ring_din`` into bit 15 and giving
+bit 0 on ``ring_dout``. With ``ring_upd`` high and ``ring_shift`` low it copies
+bits 7:0 into the held configuration and loads the status into bits 15:8.
+
+=====  ==========  =====  ==================================================
+bits   field       reset  function
+=====  ==========  =====  ==================================================
+0      rate        0      0 for 11 Mb/s, 1 for 5.5 Mb/s
+2:1    in_shift    1      input scale (Arithmetic, Input scaling)
+5:3    amp_exp     5      main path amplitude exponent ``a``
+7:6    spare       0      held and returned, no function
+14:8   packets     0      status: packets ended with at least one symbol,
+                          modulo 128
+15     late        0      status: a symbol has left after its due cycle
+=====  ==========  =====  ==================================================
+
+Crossing to the core
+--------------------
+
+An update toggles a flag on ``clk_ring``. The flag crosses to ``clk`` through a
+two-stage synchronizer. The core captures the held configuration into a shadow
+register whenever the synchronized flag changes, the synchronized ring reset
+changes, or the core leaves reset. The capture is accepted only if the
+synchronized flag and ring reset stay unchanged for three more core cycles, and
+otherwise it is taken again. An update that reaches ``ring_upd`` at least 12 core
+cycles before a packet's first tap applies to that packet.
+
+Status to the ring
+------------------
+
+The core copies its status into a holding register and toggles a request flag.
+The ring side synchronizes the request, copies the holding register when the
+request differs from its acknowledge flag, and then sets the acknowledge flag to
+the request. The core synchronizes the acknowledge and changes the holding
+register only when the two flags agree. The ring therefore always holds one
+consistent status, never older than one handshake.
+
+Clocks, resets and modes
+========================
+
+=========  ========  ===========================  ===================
+clock      port      frequency                    registers
+=========  ========  ===========================  ===================
+clk        clk       150 MHz, 25 MHz in shift     all but the ring
+clk_ring   clk_ring  25 MHz, asynchronous         ring registers
+=========  ========  ===========================  ===================
+
+Each domain has an active-low reset that asserts asynchronously and is released
+through a two-stage reset synchronizer on its own clock. Both clocks must run
+while a reset is released.
+
+=============  ====================  ==========================================
+reset          minimum length        effect
+=============  ====================  ==========================================
+rst_n          2 clk cycles          clears the core: packets, survivors,
+                                     queue, outputs low, ``chip_ready`` low.
+                                     The ring keeps its values.
+rst_ring_n     2 clk_ring cycles     restores the ring's reset values. The core
+                                     keeps running and recaptures the defaults.
+=============  ====================  ==========================================
+
+After ``rst_n`` is released, ``chip_ready`` stays low until the core has
+accepted a capture of the ring's values. With the release at least 1 ns before a
+``clk`` edge and no ring update in flight, ``chip_ready`` is high from the
+seventh rising edge after the release. A reset of the ring alone does not
+disturb packets in flight, since a packet keeps the values of its first tap.
+
+In test mode (``test_mode`` = 1) each reset synchronizer passes its reset port
+straight through, so scan values in its flops never reset the design. In scan
+shift (``scan_en`` = 1) every clock gate is held open through its test enable.
+Sixteen scan chains run on ``clk`` and one, chain 16, on ``clk_ring``.
+
+Unit boundaries
+===============
+
+=============  ================================================================
+unit           function
+=============  ================================================================
+chip_input     port phases, tap and chip rounding, symbol assembly and pacing,
+               symbol broadcast with its packet values
+config_ring    ring shift register and held values on ``clk_ring``, both
+               crossings, core copy of the configuration
+tail_builder   64 tails and energies a packet, written to every tail table
+lane           tail read and capture, subtract, transform, phase pick,
+               candidates
+acs_bank       survivor registers, group sequencer, compare across lanes,
+               running compare-select, decision word
+best_state     best-state search, tentative decision output
+traceback      decision memory, traceback, release queue, decided-bit output
+=============  ================================================================
