@@ -42,11 +42,11 @@ ring field ``in_shift`` (0 to 3) sets the scale.
 quantity   formula                                       range
 =========  ============================================  ===================
 chip r     sat(round(x / 2^(in_shift+1)), 127)           8 bits, -127..127
-tap h      sat(round(x / 2^in_shift), 255), or x if 0    9 bits, -255..255
+tap h      sat(round(x / 2^in_shift), 255)               9 bits, -255..255
 =========  ============================================  ===================
 
 A tap therefore carries one bit more than a chip. With ``in_shift`` at 0 a tap is
-taken as it is, clipped to plus or minus 255.
+not rounded, only clipped to plus or minus 255.
 
 Codewords
 ---------
@@ -205,7 +205,8 @@ chips      1, except before a           chip: joins the symbol. tap: ends the
            symbol's eighth chip (below) packet and starts the next as h0.
 =========  ===========================  ===================================
 
-``chip_last`` on a chip ends the packet. If that chip completes a symbol, the
+``chip_last`` on a chip of the chips phase ends the packet, and on a discarded
+chip it has no effect. If that chip completes a symbol, the
 symbol is the packet's last. Otherwise the incomplete symbol is discarded and
 the last complete symbol, if any, is the packet's last. A tap in the chips phase
 does the same with its own symbol discarded. ``chip_last`` on a tap has no
@@ -215,9 +216,14 @@ Build phase
 -----------
 
 The build phase begins in the cycle after the ninth tap transfer. The tail
-builder starts in cycle ``B0 = max(T9 + 1, L + 25)``, where ``T9`` is the cycle of
-the ninth tap transfer and ``L`` the cycle of the last chip of the most recent
-symbol of any packet. At ``B0`` the survivors are set to the start state.
+builder starts in cycle ``B0 = max(T9 + 1, L + G + 9)`` (``L + 25`` at four
+lanes), where ``T9`` is the cycle of the ninth tap transfer, ``L`` the cycle of
+the last chip of the most recent symbol of any packet and ``G`` the number of
+survivor groups (Pipeline and cycle budget). By then the lanes have read their
+last tail and the survivors have been updated. At ``B0`` the survivor registers
+are set to the start state. The best-state search and the tentative decision of
+the previous symbol read the final running-best values, not the survivor
+registers, so they are not disturbed.
 ``chip_ready`` is high again from cycle ``B0 + 80``.
 
 Symbol pacing
@@ -253,13 +259,14 @@ g          tail read of group g issued to each lane's tail table (group 0 is
 8+G        survivors and decision word updated (cycle 24)
 8+G..10+G  best-state search, two comparator levels a cycle
 11+G       tentative decision registered at the west edge
-12+G       ``tent_valid`` high for one cycle with ``tent_data`` (cycle 28)
+12+G       ``tent_valid`` high for one cycle with ``tent_data`` (cycle 28),
+           ``tent_data`` = {phase[1:0], state[5:0]} of the best state
 =========  ======================================================================
 
 At five lanes the compare across the lanes takes three levels and one more
 cycle, and every later step moves by one. The recursion, from the last chip to
-the tentative decision at the port, is therefore ``G + 12`` cycles (28 at four
-lanes, 26 at five, 44 at two), within the specification's ``64/LANES + 14``.
+the tentative decision at the port, is therefore ``G + 12`` cycles, and ``G + 13`` at five lanes (28 at four lanes,
+26 at five, 44 at two), within the required ``64/LANES + 14``.
 
 The lane output register holds 64 candidates of 18 bits, each with its phase
 ``phi1`` and its phase step ``delta`` (22 bits a codeword). The lane forms
@@ -286,21 +293,22 @@ of symbol ``n`` starts from that state. Each step reads the entry of the current
 state at the current symbol, which gives the previous state and the step of the
 current symbol, and takes two cycles. Seventeen reads, from symbol ``n + 16``
 down to ``n``, give symbol ``n``'s codeword and step. The reads are issued in
-cycles 29, 31, ... 61, and the bits of symbol ``n`` are ready from cycle 64 of
-symbol ``n + 16``.
+cycles ``G + 13`` to ``G + 45`` in steps of two (29 to 61 at four lanes), and the
+bits of symbol ``n`` are ready from cycle ``G + 48`` (64) of symbol ``n + 16``.
 
 When a packet ends, a final traceback starts from the best state of its last
 complete symbol and walks down to the oldest symbol of the packet not yet
 decided, deciding each symbol on its way. It starts in cycle
-``S = max(E + 2, Llast + 64)``, where ``E`` is the cycle of the transfer that
+``S = max(E + 2, Llast + G + 48)``, where ``E`` is the cycle of the transfer that
 ended the packet and ``Llast`` the last chip of its last complete symbol, so that
 it follows the ordinary traceback of that symbol. The symbol ``k`` below the last
 (0 for the last) is ready from cycle ``S + 2k + 3``.
 
 Decision writes and traceback reads never meet on the memory port, because
-symbols are at least 104 cycles apart, an ordinary traceback ends 64 cycles
-after its start symbol, and the next packet's first decision word comes more than
-100 cycles after the final traceback starts. The RTL asserts this.
+symbols are at least 104 cycles apart, an ordinary traceback ends ``G + 48``
+cycles after its start symbol, and the next packet's first decision word comes at
+least 137 cycles after the packet's last chip, after the last read of the final
+traceback (``Llast + G + 78`` at the earliest end). The RTL asserts this.
 
 Release
 -------
@@ -317,7 +325,8 @@ The pacing window
 -----------------
 
 A symbol leaves on time, at ``L(n) + 1850``, whenever the sixteen symbols after
-it arrive within 1,786 cycles (``L(n+16) - L(n)`` at most 1,786), or its packet
+it arrive within ``1802 - G`` cycles (``L(n+16) - L(n)`` at most 1,786 at four
+lanes), or its packet
 ends early enough for the final traceback. Nominal 11 Mchip/s pacing takes
 1,745.5 cycles, which leaves 40 cycles for stalls. Beyond the window the symbol
 leaves as soon as it is ready, by the formula above, and the ring's status bit
@@ -352,10 +361,13 @@ Crossing to the core
 An update toggles a flag on ``clk_ring``. The flag crosses to ``clk`` through a
 two-stage synchronizer. The core captures the held configuration into a shadow
 register whenever the synchronized flag changes, the synchronized ring reset
-changes, or the core leaves reset. The capture is accepted only if the
-synchronized flag and ring reset stay unchanged for three more core cycles, and
-otherwise it is taken again. An update that reaches ``ring_upd`` at least 12 core
-cycles before a packet's first tap applies to that packet.
+changes, or the core leaves reset. After a core reset the synchronizers first
+settle for two cycles, and a flag change within them counts as no change, so the
+capture does not depend on how many updates came before. The capture is accepted
+only if the synchronized flag and ring reset stay unchanged for three more core
+cycles, and otherwise it is taken again. An update sampled by a ``clk_ring`` edge
+at least 12 core cycles before a packet's first tap transfer applies to that
+packet, and one sampled after that transfer does not.
 
 Status to the ring
 ------------------
@@ -365,7 +377,11 @@ The ring side synchronizes the request, copies the holding register when the
 request differs from its acknowledge flag, and then sets the acknowledge flag to
 the request. The core synchronizes the acknowledge and changes the holding
 register only when the two flags agree. The ring therefore always holds one
-consistent status, never older than one handshake.
+consistent status, never older than one handshake. A handshake starts whenever
+the status differs from the holding register and no request is open. Both status
+fields are cleared only by ``rst_n``. A core reset that lands on the ring edge
+that copies the holding register can leave one mixed value in the ring, which the
+next handshake replaces.
 
 Clocks, resets and modes
 ========================

@@ -1,0 +1,229 @@
+=====================================
+cck_rsse design review
+=====================================
+
+The plan was reviewed against the requirements by working concrete cases
+through it and recomputing its budgets. Each row gives the failing case, its
+severity, the fix as it stands in the cck_rsse specification, and the test or
+run that covers it. A test marked planned is not yet written. Rows R14 to R16
+come from a second reading of the plan, and rows from R17 on from working cases
+through the specification. Cycle numbers are for four lanes unless a row says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The correlation term was weighted ``2^a``, half the weight that the
+       expansion of the squared distance gives. With ``a`` = 5, h0 = 32,
+       h8 = 8 and no noise, a wrong predecessor into state 2 scored lower than
+       the true one at equal metrics.
+     - high
+     - The branch term weights the correlation by ``2^(a+1)`` (section
+       Arithmetic, Branch term).
+     - Model test decoding a noiseless 9-tap channel with no error (planned).
+       Bench run workload, bit-exact (planned).
+   * - R2
+     - At 5.5 Mb/s the four live states fell into two decision words while one
+       word was written, so the traceback read stale entries.
+     - high
+     - Index ``16 phi3 + 4 phi2 + phi4`` puts the four states at 4, 6, 12 and
+       14, all in word 0, and only word 0 is written at that rate.
+     - Bench run rate55 (planned).
+   * - R3
+     - At 5.5 Mb/s the 60 unused survivors kept old metrics, and after some
+       modulo drift the best-state search picked one, so ``tent_data`` showed
+       a codeword that the rate cannot send. The running compare also took a
+       stale lane output in its first group.
+     - high
+     - A valid bit per survivor. Invalid survivors take part in no compare and
+       no best-state search, and states not active at the rate become invalid.
+     - Bench run rate55 with an assertion that ``tent_data`` is a codeword of
+       the packet's rate (planned).
+   * - R4
+     - The modulo bound covered the survivor spread only. With tails at
+       plus or minus 63 and equal metrics the candidates into state 0 spanned
+       158,760, so a worse candidate won after wrap-around.
+     - medium
+     - The branch term is clamped to -32,768 to 32,767, so the candidates of a
+       symbol span at most 131,070, below ``2^17`` for every ring setting. The
+       model checks the spread and the RTL asserts it.
+     - Bench run saturate with the bound asserted (planned).
+   * - R5
+     - A tail saturated to -64 gives an energy of 65,536, which wraps to 0 in
+       16 bits.
+     - medium
+     - Tails saturate symmetrically to plus or minus 63, so the energy is at
+       most 63,504.
+     - Bench run saturate, bit-exact against the model (planned).
+   * - R6
+     - The next packet's first tap replaced the rate and scaling of the packet
+       still draining, and its tail builder could write the tail tables while
+       the last symbol still read them.
+     - high
+     - Ring values travel with each symbol to the release queue. The tail
+       builder starts at ``B0 = max(T9 + 1, L + 25)``, after the last symbol
+       has left the lanes, with ``chip_ready`` low through the build phase.
+     - Bench run backtoback (planned).
+   * - R7
+     - A core reset alone restarted the update synchronizer at 0, so after an
+       even number of updates the core ran on its defaults while the ring read
+       back other values. A tap in the first cycle after reset also took the
+       defaults.
+     - high
+     - The core captures the ring's held values when it leaves reset, and
+       ``chip_ready`` stays low until a capture is accepted.
+     - Reset runs, each domain alone in traffic, after odd and even numbers of
+       updates, at the minimum length (planned).
+   * - R8
+     - A traceback at a fixed time after the newest symbol traced only 15 deep
+       after a 15-cycle stall, so the bits differed from an untimed model.
+       Decision writes could also meet traceback reads on the single port.
+     - medium
+     - The traceback of symbol ``n`` starts when symbol ``n + 16`` has its best
+       state, or at the packet's end. Release at ``L(n) + 1850`` within the
+       stated pacing window and by the release formula beyond it. Writes and
+       reads never meet at the accepted pacing, and the RTL asserts it.
+     - Bench run pacing (planned).
+   * - R9
+     - Scan values shifting through a reset synchronizer's flops reset the
+       design and cleared the chains in mid-shift.
+     - medium
+     - In test mode each reset synchronizer passes its reset port straight
+       through.
+     - Scan shift simulation through every chain on the final netlist
+       (planned).
+   * - R10
+     - With the tail macros at the west and the decision macros at the east end
+       of the middle band, lanes and bank columns overlapped over only 58% of
+       their span.
+     - high
+     - All ten macros in one macro column on the west side, lanes and bank
+       columns sharing the rest of the width. Not yet in the specification.
+     - Layout run, first placement with lane-to-bank wire length and
+       congestion (planned).
+   * - R11
+     - Three 18-bit compare levels in one cycle need about 7.1 ns at the slow
+       corner against 6.67 ns.
+     - high
+     - Two levels a cycle. The best-state search takes cycles 24 to 26 and
+       ``tent_valid`` is at the port in cycle 28. Five lanes add a third level
+       across the lanes and one cycle.
+     - Layout run, routed timing at the slow corner. Bench run workload,
+       figure ``recursion_cycles`` (planned).
+   * - R12
+     - A middle band 370 um tall holds about 0.65 mm2 of bank cells in
+       0.69 mm2, 94% dense.
+     - medium
+     - Middle band about 600 um and lane bands about 290 um tall. Not yet in
+       the specification.
+     - Layout run, density and utilization by region (planned).
+   * - R13
+     - With 10% of flops ungated, idle clock power is already 43% of full load,
+       because gated lane flops still clock 16 of every 109 cycles.
+     - medium
+     - At most about 2% of flops ungated, with a coarse gate per unit high in
+       the tree. Not yet in the specification.
+     - Layout run, gate-level power at idle, 5.5 Mb/s and full load, and the
+       gated-flop count (planned).
+   * - R14
+     - A packet cut short, without ``chip_last`` or with ``chip_last`` on an
+       incomplete symbol, left ``chip_ready`` low until reset, because the
+       tail builder waited for a last symbol that never came.
+     - high
+     - ``chip_last`` on any chip, or a tap in the chips phase, ends the packet.
+       The incomplete symbol is discarded, the final traceback starts from the
+       last complete symbol, and late symbols follow the release formula.
+     - Bench run short (planned).
+   * - R15
+     - After a reset the capture of ring values was timed by the reset, not by
+       the update flag. An update at the same moment could give a mixed
+       setting to a packet whose first tap came right after ``chip_ready``
+       rose.
+     - medium
+     - A shadow capture is accepted only after the synchronized flag and ring
+       reset have been stable for three cycles, and ``chip_ready`` stays low
+       until then.
+     - Reset runs and bench run ring (planned).
+   * - R16
+     - Status sent to the ring by a toggle without acknowledge was lost when it
+       changed twice between ring edges, or captured mixed.
+     - medium
+     - Request and acknowledge toggles, with the holding register stable while
+       a request is open.
+     - Bench run ring (planned).
+   * - R17
+     - ``B0`` and the final traceback start ``S`` use four-lane constants. At
+       two lanes (32 groups), with ``chip_last`` in cycle ``L`` and taps in
+       ``L + 1`` to ``L + 9``, ``B0 = L + 25``. The tail builder then writes
+       tails that groups 25 to 31 still read in cycles 25 to 31, and the start
+       state loaded in cycle 25 is overwritten when the last symbol's
+       survivors update in cycle 40. At three lanes (22 groups) the same
+       update comes in cycle 30. ``S = Llast + 64`` and the window of 1,786
+       cycles assume bits ready in cycle 64, which at two lanes is cycle
+       80.
+     - medium
+     - Open. ``B0``, ``S``, the ready cycle and the pacing window are to be
+       stated in the number of groups.
+     - Bench runs backtoback and short at two and five lanes (planned).
+   * - R18
+     - The written reason why decision writes and the final traceback never
+       meet is wrong in its figure. With ``chip_last`` on the last symbol's
+       eighth chip in ``Llast``, taps in ``Llast + 1`` to ``Llast + 9`` and
+       chips one a cycle, ``B0 = Llast + 25``, the next eighth chip is in
+       ``Llast + 112`` and its first decision write in ``Llast + 137``. The
+       final traceback starts in ``Llast + 64``, 73 cycles before, not more
+       than 100. The property holds, because the final traceback issues its
+       last read in ``Llast + 94``.
+     - low
+     - Open. The figure is to be corrected. The RTL assertion stands.
+     - Bench run backtoback with the assertion (planned).
+   * - R19
+     - ``chip_ready`` is said to rise at the seventh edge after ``rst_n`` is
+       released. The flag's synchronizer restarts at 0 with the core, so after
+       an odd number of updates the synchronized flag changes two cycles after
+       the core leaves reset, the capture is taken again and ``chip_ready``
+       rises one or two cycles later than after an even number.
+     - low
+     - Open. The first capture after reset is to wait for the synchronizer to
+       settle, and the edge count is to be stated for both cases.
+     - Reset runs after odd and even numbers of updates (planned).
+   * - R20
+     - The rule that an update reaching ``ring_upd`` 12 core cycles before a
+       first tap applies to the packet fails when counted from the port.
+       ``ring_upd`` driven 1 ns after a ``clk_ring`` edge is taken 40 ns (six
+       core cycles) later, and the capture is accepted up to about eight core
+       cycles after that edge, about 14 in all.
+     - low
+     - Open. The 12 cycles are to be counted from the ``clk_ring`` edge that
+       takes the update, which leaves about four cycles of margin.
+     - Bench run ring with ``ring_upd`` driven early in the ring period
+       (planned).
+   * - R21
+     - ``rst_n`` clears the core's status asynchronously. With ``packets`` = 5
+       in the holding register and a request open, a reset asserted within the
+       setup window of the ``clk_ring`` edge that copies the register can give
+       the ring 1 or 4, a value that the core never held.
+     - low
+     - Open. The holding register and the request flag are to be kept stable
+       through ``rst_n`` while a request is open, or the copy is to be
+       discarded.
+     - Reset runs with a reset in each cycle of a status handshake (planned).
+   * - R22
+     - With taps right after ``chip_last``, ``B0 = L + 25`` loads the start
+       state before the last cycle of the best-state search (cycle 26), before
+       the tentative decision is registered (cycle 27) and before the final
+       traceback starts from the best state (cycle 64 or later). If the phase
+       or the best state is read back from the survivor registers, the last
+       symbol's ``tent_data`` and decided bits come from the start state. The
+       specification does not say where they are taken from.
+     - medium
+     - Open. The best state and its phase are to be registered by the search
+       itself and held until the next symbol.
+     - Bench runs backtoback and short (planned).

@@ -1,0 +1,581 @@
+=====================================
+cck_rsse interface
+=====================================
+
+Design
+======
+
+``cck_rsse`` takes the channel taps and the chips of each packet on one
+valid/ready port at the west edge. It gives a tentative decision for every
+symbol at the west edge and the decided bits of every symbol at the east edge.
+Rate and scaling are set through a daisy-chained register ring at the north
+edge, which also returns two status fields. Clocks, resets and scan ports are
+at the south edge. The ring runs on ``clk_ring`` and everything else on ``clk``,
+and the two clocks are asynchronous.
+
+The values carried by the data ports follow the cck_rsse specification, section
+Arithmetic. Cycle numbers in this document are for four lanes, the design's
+value.
+
+Cycles
+------
+
+A cycle is one period of ``clk``. A signal is high in a cycle when it is high
+during that period, and the receiving side samples it at the rising edge that
+ends the cycle. A transfer takes place in a cycle in which ``chip_valid`` and
+``chip_ready`` are both high. ``L(n)`` is the cycle in which the eighth chip of
+symbol ``n`` transfers.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 7 12 9 46
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - reset
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     -
+     -
+     - core clock, 150 MHz, 25 MHz in scan shift
+   * - ``clk_ring``
+     - in
+     - 1
+     - south
+     -
+     -
+     - ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - asynchronous
+     -
+     - core reset, active low
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - south
+     - asynchronous
+     -
+     - ring reset, active low
+   * - ``chip_valid``
+     - in
+     - 1
+     - west
+     - ``clk``
+     -
+     - the sender offers a transfer
+   * - ``chip_ready``
+     - out
+     - 1
+     - west
+     - ``clk``
+     - 0
+     - the block takes a transfer
+   * - ``chip_i``, ``chip_q``
+     - in
+     - 10 each
+     - west
+     - ``clk``
+     -
+     - two's complement I and Q of a chip or a tap
+   * - ``chip_tap``
+     - in
+     - 1
+     - west
+     - ``clk``
+     -
+     - the transfer is a channel tap
+   * - ``chip_last``
+     - in
+     - 1
+     - west
+     - ``clk``
+     -
+     - the transfer is the last chip of its packet
+   * - ``tent_valid``
+     - out
+     - 1
+     - west
+     - ``clk``
+     - 0
+     - one cycle for every complete symbol
+   * - ``tent_data``
+     - out
+     - 8
+     - west
+     - ``clk``
+     - 0
+     - best state and its phase
+   * - ``dec_valid``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - 0
+     - one cycle for every decided symbol
+   * - ``dec_data``
+     - out
+     - 8
+     - east
+     - ``clk``
+     - 0
+     - decided bits, ``dec_data[i]`` is ``d_i``
+   * - ``dec_last``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - 0
+     - high with the last symbol of a packet
+   * - ``ring_din``
+     - in
+     - 1
+     - north
+     - ``clk_ring``
+     -
+     - serial data into ring bit 15
+   * - ``ring_shift``
+     - in
+     - 1
+     - north
+     - ``clk_ring``
+     -
+     - shift the ring by one bit
+   * - ``ring_upd``
+     - in
+     - 1
+     - north
+     - ``clk_ring``
+     -
+     - update the held configuration and load the status
+   * - ``ring_dout``
+     - out
+     - 1
+     - north
+     - ``clk_ring``
+     - 0
+     - ring bit 0
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - static
+     -
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - static
+     -
+     - scan shift, holds the clock gates open
+   * - ``scan_in``
+     - in
+     - 17
+     - south
+     - ``clk``, bit 16 ``clk_ring``
+     -
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 17
+     - south
+     - ``clk``, bit 16 ``clk_ring``
+     - last flop of the chain
+     - chain outputs
+
+Output reset values are reached as soon as the reset of the output's clock
+domain asserts. ``ring_dout`` takes its value under ``rst_ring_n`` and is not
+affected by ``rst_n``.
+
+Chip port
+=========
+
+Transfers and packets
+---------------------
+
+A packet is nine tap transfers (``chip_tap`` = 1), h0 to h8 in order, followed
+by its chip transfers (``chip_tap`` = 0), eight to a symbol with chip 0 first.
+The last chip of the packet has ``chip_last`` = 1. ``chip_i`` and ``chip_q``
+carry the 10-bit value of the tap or chip, which the block scales as in the
+cck_rsse specification, section Arithmetic, Input scaling.
+
+The packet uses the ring values that the core holds in the cycle of its first
+tap, and it keeps them through its traceback and the release of its last
+symbol. ``chip_ready`` follows from the port phase, the symbol pacing and the
+reset state alone, so it never waits for ``chip_valid``. The block takes
+nothing in a cycle with ``chip_ready`` low, and a sender that holds its
+transfer until ``chip_ready`` is high loses nothing.
+
+Port phases
+-----------
+
+The port is in one of four phases. After ``rst_n`` it is idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 34 34
+
+   * - phase
+     - ``chip_ready``
+     - a tap
+     - a chip
+   * - idle
+     - 1
+     - starts a packet as h0
+     - taken and discarded
+   * - taps
+     - 1
+     - the next tap, and the ninth starts the build phase
+     - taken and discarded
+   * - build
+     - 0
+     - not taken
+     - not taken
+   * - chips
+     - 1, except while the pacing holds the eighth chip of a symbol
+     - ends the packet and starts the next as h0
+     - joins the current symbol
+
+The taps phase follows a packet's first tap, the build phase its ninth tap,
+and the chips phase the build phase from cycle ``B0 + 80``.
+
+A packet ends with ``chip_last`` on a chip in the chips phase or with a tap in
+the chips phase, and nothing else ends it. When the ending transfer is the
+eighth chip of a symbol, that symbol is the packet's last. Otherwise the chips
+of the incomplete symbol are discarded, and the last complete symbol, if any,
+is the packet's last. ``chip_last`` on a tap has no effect. After ``chip_last`` the port is idle.
+
+A packet that ends with no complete symbol gives no tentative decision, no
+decided bits and no count in the status field ``packets``.
+
+Build phase
+-----------
+
+The build phase begins in cycle ``T9 + 1``, where ``T9`` is the cycle of the
+ninth tap. The tail builder starts in cycle
+
+``B0 = max(T9 + 1, L + 25)``
+
+where ``L`` is the cycle of the eighth chip of the most recent symbol of any
+packet since ``rst_n``. The survivors take the packet's start state in cycle
+``B0``. ``chip_ready`` is low from cycle ``T9 + 1`` and high again from cycle
+``B0 + 80``. With no symbol since ``rst_n``, or with ``L + 25`` at most
+``T9 + 1``, it is low for exactly 80 cycles.
+
+Symbol pacing
+-------------
+
+The eighth chip of a symbol transfers no sooner than cycle ``L(n-1) + 104``,
+where ``n-1`` is the previous symbol of the same packet or of an earlier one.
+Once seven chips of a symbol are held, ``chip_ready`` is low until cycle
+``L(n-1) + 104`` and high from that cycle. Chips at 11 Mchip/s come 13 or 14
+cycles apart, so eight of them span at least 104 cycles and the port never
+holds them back.
+
+After reset
+-----------
+
+``chip_ready`` is low while ``rst_n`` is low, while the core's reset
+synchronizer holds the core in reset, and until the core has accepted a capture
+of the ring's values. With the release of ``rst_n`` at least 1 ns before a
+rising edge of ``clk`` and no ring update in flight, ``chip_ready`` is high
+from the seventh rising edge after the release, so the first transfer can take
+place in the cycle that ends with the eighth. A ring update or a ring reset during this time restarts
+the capture (see Crossing between the clocks), and ``chip_ready`` rises later.
+
+Tentative decisions
+===================
+
+For every complete symbol ``n``, ``tent_valid`` is high for exactly one cycle,
+cycle ``L(n) + 28``. In that cycle ``tent_data[5:0]`` is the best state after
+the symbol, which is the codeword that the best survivor took in it, and
+``tent_data[7:6]`` is that survivor's absolute phase in quarter turns. The best
+state is defined in the cck_rsse specification, section Arithmetic,
+Compare-select. At 5.5 Mb/s ``tent_data[5:0]`` is 4, 6, 12 or 14.
+
+``tent_data`` holds its value between pulses. Pulses are at least 104 cycles
+apart, and an incomplete symbol gives none.
+
+Decided bits
+============
+
+Every complete symbol leaves exactly once, in order, with ``dec_valid`` high for
+one cycle. Symbol ``n`` leaves in cycle
+
+``R(n) = max(L(n) + 1850, ready(n), R(n-1) + 1)``
+
+where ``R(n-1)`` is the release of the previous symbol of any packet. In that
+cycle ``dec_data[i]`` is bit ``d_i`` of the symbol, ``d0`` being first in time
+(cck_rsse specification, section Arithmetic, Differential decoding). At
+5.5 Mb/s ``dec_data[7:4]`` is 0. ``dec_last`` is high with ``dec_valid`` for a
+packet's last symbol. ``dec_data`` and ``dec_last`` hold their values between
+pulses. The east port has no ready signal, so the receiver takes every
+pulse.
+
+A symbol is ready after its traceback.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - symbol
+     - ``ready(n)``
+   * - symbol ``n + 16`` of the same packet exists
+     - ``L(n + 16) + 64``
+   * - one of the last 16 symbols of a packet, ``k`` places below the last
+       (``k`` = 0 for the last)
+     - ``S + 2k + 3``, with ``S = max(E + 2, Llast + 64)``
+
+``E`` is the cycle of the transfer that ended the packet and ``Llast`` the
+eighth chip of its last complete symbol. ``S`` is the start of the packet's
+final traceback, which begins at the best state of the last complete symbol.
+
+A symbol is on time when ``R(n) = L(n) + 1850``. This holds for symbol ``n``
+whenever ``L(n + 16) - L(n)`` is at most 1,786, and for the last symbols of a
+packet whenever ``S + 2k + 3`` is at most ``L(n) + 1850``. Nominal 11 Mchip/s
+pacing leaves about 40 cycles for stalls. A symbol beyond these limits leaves
+late, by the same formula, and sets the status bit ``late``. The order of
+symbols never changes. The release queue holds 32 symbols and never fills at
+the accepted pacing.
+
+Ring registers
+==============
+
+Shift and update
+----------------
+
+The ring is a 16-bit shift register on ``clk_ring``, with a held copy of its
+configuration bits. On each rising edge of ``clk_ring`` outside ring reset it
+does one of the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - ``ring_shift``
+     - ``ring_upd``
+     - action
+   * - 1
+     - either
+     - Shift. Bit 15 takes ``ring_din`` and bit ``i`` takes bit ``i + 1``.
+   * - 0
+     - 1
+     - Update. The held configuration takes bits 7:0, and bits 15:8 take the
+       ring's copy of the status.
+   * - 0
+     - 0
+     - None.
+
+``ring_dout`` always shows bit 0. Bits therefore leave in the order 0 to 15, and
+after 16 shifts the first bit shifted in sits in bit 0. An update leaves bits
+7:0 as they are, so it applies again whatever configuration the register holds.
+
+To write a configuration, 16 bits are shifted in with ``rate`` first, then an
+update is given. To read the status, an update is given and 16 bits are
+shifted out. Bit 0 is on ``ring_dout`` before the first shift and bit ``i``
+after the ``i``-th. A read and a write combine as update, 16 shifts, update.
+
+Fields
+------
+
+=====  ============  =====  ==================================================
+bits   field         reset  function
+=====  ============  =====  ==================================================
+0      ``rate``      0      0 for 11 Mb/s, 1 for 5.5 Mb/s
+2:1    ``in_shift``  1      input scale
+5:3    ``amp_exp``   5      main path amplitude exponent
+7:6    spare         0      held and returned, no function
+14:8   ``packets``   0      status: packets ended with at least one complete
+                            symbol since ``rst_n``, modulo 128
+15     ``late``      0      status: a symbol has left after its due cycle
+                            ``L(n) + 1850`` since ``rst_n``
+=====  ============  =====  ==================================================
+
+``rst_ring_n`` sets the shift register and the held configuration to the reset
+values. Bits 15:8 shifted in have no effect, because the next update overwrites
+them. The meaning of ``in_shift`` and ``amp_exp`` is given in the cck_rsse
+specification, section Arithmetic.
+
+Crossing between the clocks
+===========================
+
+Configuration to the core
+-------------------------
+
+An update toggles a flag on ``clk_ring``, which crosses to ``clk`` through a
+two-stage synchronizer. The core captures the held configuration into a shadow
+register when the synchronized flag changes, when the synchronized ring reset
+changes, and when the core leaves reset. It accepts the capture once the
+synchronized flag and ring reset have stayed unchanged for three more cycles,
+and otherwise captures again. The core's configuration changes only at an
+accepted capture, and then in all fields at once, so a packet never sees a
+mixed setting.
+
+Let ``U`` be the rising edge of ``clk_ring`` at which the update is taken. A
+packet whose first tap transfers at least 12 core cycles after ``U`` uses the
+new values. A packet whose first tap transfers before ``U`` uses the old
+values. Between the two the packet uses either the old or the new values,
+whole, and the order is free. A packet whose first tap comes close to the
+assertion of ``rst_ring_n`` uses either the previous values or the reset
+values, whole.
+
+Status to the ring
+------------------
+
+The core copies its status (``late`` and ``packets``) into a holding register
+and toggles a request flag. The ring side synchronizes the request, copies the
+holding register when the request differs from its acknowledge flag, and then
+sets the acknowledge flag to the request. The core synchronizes the acknowledge
+and changes the holding register only when the two flags agree. The ring's
+copy is therefore always one status that the core held, never older than one
+handshake, and an update loads that copy into bits 15:8. When a copy and an
+update fall on the same edge of ``clk_ring``, the update loads either the
+previous or the new copy, whole.
+
+Resets
+======
+
+Each reset asserts asynchronously and is released through a two-stage reset
+synchronizer on its own clock. Both clocks must run while either reset is
+released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - reset
+     - minimum length
+     - effect alone
+   * - ``rst_n``
+     - 2 ``clk`` cycles
+     - Clears the core. Open packets, survivors, tracebacks, the release queue
+       and the status are cleared, the outputs go low, ``chip_ready`` goes low
+       and the port becomes idle. The ring keeps its shift register, its held
+       configuration and its copy of the status.
+   * - ``rst_ring_n``
+     - 2 ``clk_ring`` cycles
+     - Restores the ring's reset values. The core keeps running and recaptures
+       the reset values. Packets in flight are not disturbed, because each
+       keeps the values of its first tap. No shift or update is taken while
+       the reset is low or at the first two rising edges of ``clk_ring`` after
+       its release.
+
+The table gives what a reset does to work in flight. With both resets low the
+block is cleared in both domains, the core captures the reset values, and the
+order of the two releases is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - in flight
+     - ``rst_n``
+     - ``rst_ring_n``
+   * - transfer on the chip port
+     - Not taken. The packet is lost and none of its symbols gives output, even
+       when the sender saw ``chip_ready`` high in the cycle of the assertion.
+     - Taken as usual.
+   * - symbols in the lanes, the traceback or the release queue
+     - Lost, with no ``tent_`` or ``dec_`` output.
+     - Completed with the values of their packet.
+   * - ring shift
+     - Completed.
+     - Lost. The register holds the reset values.
+   * - ring update
+     - Taken by the ring. The core captures the held values after it leaves
+       reset.
+     - Lost or taken, and the held configuration ends at the reset values
+       either way.
+   * - capture in the core
+     - Restarted after the release, ``chip_ready`` low until accepted.
+     - Restarted, and the reset values are accepted.
+   * - status handshake
+     - The core's status is cleared. The ring keeps its copy until a
+       handshake brings the cleared status.
+     - The ring's copy is cleared to 0, and the core's status returns with a
+       later handshake.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - a tap or chip offered in the build phase, while the tail builder runs
+     - Not taken until ``chip_ready`` rises in cycle ``B0 + 80``.
+   * - the eighth chip of a symbol offered before ``L(n-1) + 104``
+     - Not taken until that cycle.
+   * - a tap offered while seven chips are held and the pacing holds
+       ``chip_ready`` low
+     - Not taken until ``L(n-1) + 104``. It then ends the packet and the seven
+       chips are discarded.
+   * - a tap while a packet is open
+     - In the taps phase it is the next tap. In the chips phase it ends the
+       packet, discards any incomplete symbol and starts the next packet as h0.
+   * - ``chip_last`` and a tap in one transfer
+     - ``chip_last`` has no effect, and the tap acts as its phase says.
+   * - ``chip_last`` on a chip that does not complete a symbol
+     - The packet ends, the incomplete symbol is discarded, and the final
+       traceback starts from the last complete symbol.
+   * - a packet with no complete symbol
+     - No output and no count. The next packet starts as usual.
+   * - decision memory writes and traceback reads
+     - They never meet in one cycle at the accepted pacing, and the RTL asserts
+       this. No priority applies.
+   * - tail builder writes and the lanes' tail reads
+     - They never meet, because ``B0`` comes after the previous packet's last
+       symbol has left the lanes.
+   * - a ring update and a packet's first tap
+     - New values from 12 core cycles after ``U``, old values before ``U``,
+       either set, whole, in between.
+   * - ``ring_shift`` and ``ring_upd`` on one edge
+     - Shift only. No update is taken.
+   * - two updates before one first tap
+     - The core ends with the later values. A first tap at least 12 core cycles
+       after the later update uses them, and an earlier tap gets the old, the
+       first or the later values, whole.
+   * - ``rst_ring_n`` and a packet's first tap
+     - Either the previous values or the reset values, whole. The order is
+       free.
+   * - a status change while a handshake is open
+     - The holding register waits for the acknowledge. The ring receives the
+       newest status with the next handshake.
+   * - a status copy and a ring update on one edge
+     - The update loads either the previous or the new copy, whole.
+
+Test mode and scan
+==================
+
+=========  =============  ===========  ============================================
+mode       ``test_mode``  ``scan_en``  clocks
+=========  =============  ===========  ============================================
+func       0              0            ``clk`` 150 MHz, ``clk_ring`` 25 MHz
+shift      1              1            ``clk`` 25 MHz, ``clk_ring`` 25 MHz
+=========  =============  ===========  ============================================
+
+There are 17 scan chains. Chains 0 to 15 run on ``clk`` and chain 16 on
+``clk_ring``, and no chain mixes the clocks. Chain ``i`` enters at
+``scan_in[i]`` and leaves at ``scan_out[i]``. With ``scan_en`` high every clock
+gate is held open through its test enable, so every scan flop shifts on each
+edge of its clock.
+
+With ``test_mode`` high each reset synchronizer passes its reset port straight
+through, so ``rst_n`` and ``rst_ring_n`` act directly on their domains and a
+value shifting through a synchronizer's flops never resets the design. Both
+reset ports must therefore stay high while the chains shift. The functional
+outputs are not defined in shift mode.
