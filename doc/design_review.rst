@@ -51,8 +51,11 @@ otherwise.
        plus or minus 63 and equal metrics the candidates into state 0 spanned
        158,760, so a worse candidate won after wrap-around.
      - medium
-     - The branch term is clamped to -32,768 to 32,767, so the candidates of a
-       symbol span at most 131,070, below ``2^17`` for every ring setting. The
+     - The branch term is the squared distance to the codeword, clamped to 0
+       to 65,535, so the candidates of a symbol span at most 131,070, below
+       ``2^17`` for every ring setting. A first form, clamped to -32,768 to
+       32,767 without the symbol's power, clamped the true candidate at
+       ``amp_exp`` 6 and gave 1,733 bit errors in 4,000 without noise. The
        model checks the spread and the RTL asserts it.
      - Bench run saturate with the bound asserted (planned).
    * - R5

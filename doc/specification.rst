@@ -102,17 +102,24 @@ tail is ``u = j^p(s) t(s)``, and
   taken from the order Re Z (0), Im Z (1), -Re Z (2), -Im Z (3), with ties to the
   lower phase.
 
-The branch term is
+The branch term is the squared distance from the cleaned symbol to the best
+rotation of codeword ``c`` at the main path's nominal amplitude ``2^a``, where
+``a`` is the ring field ``amp_exp`` (0 to 7):
 
-``b(s, c) = clamp(E(s) - 2 X(s) - m(c) 2^(a+1), -32768, 32767)``
+``d(s, c) = P + 8 (2^a)^2 + E(s) - 2 X(s) - m(c) 2^(a+1)``
 
-where ``a`` is the ring field ``amp_exp`` (0 to 7), the exponent of the main
-path's nominal amplitude. The terms before the clamp fit in 22 bits. The
-candidate metric is ``M(s) + b(s, c)`` modulo 2^18, with ``b`` sign-extended.
+with ``P`` the symbol's power, the sum over k of ``rI[k]^2 + rQ[k]^2`` (at most
+258,064, common to all survivors). ``d`` equals ``|y - 2^a j^phi1 c|^2`` exactly,
+so it is never negative, and it fits in 21 bits. The branch term is
 
-The weight ``2^(a+1)`` is the factor that expanding the squared distance
-``|y - 2^a j^phi1 c|^2`` gives. The terms common to all candidates of one symbol
-(``|r|^2`` and ``8 (2^a)^2``) are dropped.
+``b(s, c) = min(d(s, c), 65535)``
+
+a 16-bit unsigned number, and the candidate metric is ``M(s) + b(s, c)`` modulo
+2^18. The weight ``2^(a+1)`` is the factor that expanding the squared distance
+gives. Because ``d`` is a true distance, the clamp only touches candidates that
+are far from the symbol, whatever the amplitude setting. With ``amp_exp`` at 7
+the nominal amplitude (128) lies beyond the chip range, so that setting is only
+useful with weak chips.
 
 Modulo bound
 ------------
@@ -121,14 +128,25 @@ Metrics wrap modulo 2^18. Candidate ``A`` is better than candidate ``B`` when th
 18-bit difference ``A - B``, read as two's complement, is negative. This is exact
 while the true values differ by less than 2^17.
 
-The branch term spans 65,535. Every valid survivor feeds every active state, so
-the new metric of each state lies between ``Mmin - 32768`` and
-``M(best) + 32767 = Mmin + 32767``, and the survivor spread after any symbol is at
-most 65,535. The candidates of one symbol then span at most
+The branch term spans 0 to 65,535. Every valid survivor feeds every active
+state, so the new metric of each state lies between ``Mmin`` and
+``M(best) + 65535 = Mmin + 65535``, and the survivor spread after any symbol is
+at most 65,535. The candidates of one symbol then span at most
 65,535 + 65,535 = 131,070, which is below 2^17 = 131,072 for every ring setting.
 A packet starts with one survivor, so the bound also holds in its first symbol.
 The reference model checks the unwrapped spread on every symbol, and the RTL
 asserts that every valid new metric lies within 65,535 of the best one.
+
+Decoding performance
+--------------------
+
+On the channel h = (32, 2+j, -1+2j, 1-j, 1, -j, 1+j, -1, 8) in chip units, at
+``amp_exp`` 5 and ``in_shift`` 1, 400 symbols decode with no error without noise
+at either rate, and 2,000 symbols at 11 Mb/s decode with 7 bit errors in 16,000 at
+a signal-to-noise ratio of 6 dB
+(sum of the tap powers over the complex noise variance a chip, noise seed 2024 of
+the model test). The weight ``2^a`` in place of ``2^(a+1)`` gives 61 errors on the
+same data.
 
 Compare-select
 --------------
