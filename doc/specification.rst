@@ -379,11 +379,12 @@ Crossing to the core
 An update toggles a flag on ``clk_ring``. The flag crosses to ``clk`` through a
 two-stage synchronizer. The core captures the held configuration into a shadow
 register whenever the synchronized flag changes, the synchronized ring reset
-changes, or the core leaves reset. After a core reset the synchronizers first
-settle for two cycles, and a flag change within them counts as no change, so the
-capture does not depend on how many updates came before. The capture is accepted
-only if the synchronized flag and ring reset stay unchanged for three more core
-cycles, and otherwise it is taken again. An update sampled by a ``clk_ring`` edge
+changes, or the core leaves reset. The capture is accepted only if the
+synchronized flag and ring reset stay unchanged for three more core cycles, and
+otherwise it is taken again. After a core reset the synchronizers leave reset
+with the core. The capture is then taken in the first cycle in which their
+outputs are valid, and changes are compared from the cycle after, over two
+cycles, so the capture does not depend on how many updates came before. An update sampled by a ``clk_ring`` edge
 at least 12 core cycles before a packet's first tap transfer applies to that
 packet, and one sampled after that transfer does not.
 

@@ -1,0 +1,1312 @@
+`timescale 1ns/1ps
+
+module cck_rsse_tb;
+
+  localparam int TRANSFER_LIMIT = 16384;
+  localparam int EVENT_LIMIT = 4096;
+  localparam int PACKET_LIMIT = 512;
+  localparam int RING_WINDOW = 12;
+  localparam int TENT_LATENCY = 28;
+  localparam int DECISION_OFFSET = 1850;
+  localparam int QUIET_CYCLES = 64;
+  localparam int STATUS_SETTLE = 100;
+  localparam int LATE_LEAD = 150;
+  localparam int CROSSING_TRIALS = 8;
+  localparam string RESET_CASE = "reset_traffic";
+  localparam string RING_CASE = "ring_traffic";
+  localparam string RESTART_CASE = "saturate";
+  localparam int FIRST_READY_LIMIT = 60;
+  localparam logic [7:0] RING_DEFAULT = 8'h2a;
+  localparam real WATCHDOG_NS = 1.5e6;
+
+  typedef enum int {
+    PORT_OFF,
+    PORT_RESET,
+    PORT_WAIT,
+    PORT_WAIT_FIRST_READY,
+    PORT_IDLE,
+    PORT_CASE
+  } port_mode_t;
+
+  typedef enum int {
+    RING_EARLY,
+    RING_LATE,
+    RING_ALTERNATE
+  } ring_mode_t;
+
+  // clocks
+  real period_ns = 6.666;
+  real ring_period_ns = 40.0;
+  real ring_phase_ns = 6.25;
+
+  logic clk = 1'b0;
+  logic clk_ring = 1'b0;
+
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 6.666;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // the ring edges start 2.9 ns after a core edge and drift slowly against it
+  initial begin : ring_clock
+    #(ring_phase_ns);
+    forever begin
+      clk_ring = 1'b1;
+      #(ring_period_ns / 2.0);
+      clk_ring = 1'b0;
+      #(ring_period_ns / 2.0);
+    end
+  end
+
+  // design under test
+  logic rst_n = 1'b1;
+  logic rst_ring_n = 1'b1;
+  logic chip_valid = 1'b0;
+  logic chip_ready;
+  logic [9:0] chip_i = '0;
+  logic [9:0] chip_q = '0;
+  logic chip_tap = 1'b0;
+  logic chip_last = 1'b0;
+  logic tent_valid;
+  logic [7:0] tent_data;
+  logic dec_valid;
+  logic [7:0] dec_data;
+  logic dec_last;
+  logic ring_din = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_upd = 1'b0;
+  logic ring_dout;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [16:0] scan_in = '0;
+  logic [16:0] scan_out;
+
+  cck_rsse dut (
+    .clk(clk),
+    .clk_ring(clk_ring),
+    .rst_n(rst_n),
+    .rst_ring_n(rst_ring_n),
+    .chip_valid(chip_valid),
+    .chip_ready(chip_ready),
+    .chip_i(chip_i),
+    .chip_q(chip_q),
+    .chip_tap(chip_tap),
+    .chip_last(chip_last),
+    .tent_valid(tent_valid),
+    .tent_data(tent_data),
+    .dec_valid(dec_valid),
+    .dec_data(dec_data),
+    .dec_last(dec_last),
+    .ring_din(ring_din),
+    .ring_shift(ring_shift),
+    .ring_upd(ring_upd),
+    .ring_dout(ring_dout),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // verdict
+  bit failed = 1'b0;
+  string test_name = "";
+
+  task automatic fail(input string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL: %s: %s (time %0.3f ns)", test_name, message, $realtime);
+    end
+    $finish;
+    wait (1'b0);
+  endtask
+
+  initial begin : watchdog
+    real limit_ns;
+    if (!$value$plusargs("watchdog_ns=%f", limit_ns)) begin
+      limit_ns = WATCHDOG_NS;
+    end
+    #(limit_ns);
+    fail("watchdog expired");
+  end
+
+  // case files
+  logic [63:0] in_record [TRANSFER_LIMIT];
+  logic [31:0] accept_record [TRANSFER_LIMIT];
+  logic [31:0] ready_record [EVENT_LIMIT];
+  logic [47:0] tent_record [EVENT_LIMIT];
+  logic [47:0] dec_record [EVENT_LIMIT];
+  logic [31:0] info_record [EVENT_LIMIT];
+  int transfer_count = 0;
+  int ready_count = 0;
+  int tent_count = 0;
+  int dec_count = 0;
+  int info_count = 0;
+  int last_expected_cycle = 0;
+  string case_name = "";
+
+  // framing of the case, from the transfers and their accept cycles
+  int packet_total = 0;
+  int packet_first [PACKET_LIMIT];
+  int packet_end [PACKET_LIMIT];
+  int packet_symbols [PACKET_LIMIT];
+  int packet_first_symbol [PACKET_LIMIT];
+  logic [5:0] packet_config [PACKET_LIMIT];
+  int symbol_total = 0;
+  int symbol_last_chip [EVENT_LIMIT];
+  int symbol_packet [EVENT_LIMIT];
+  bit symbol_rate [EVENT_LIMIT];
+  bit symbol_is_last [EVENT_LIMIT];
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic read_hex_file(input string suffix);
+    string path;
+    path = $sformatf("tests/cases/%s.%s.hex", case_name, suffix);
+    if (!file_exists(path)) begin
+      fail($sformatf("case file %s is missing", path));
+    end
+    case (suffix)
+      "in": $readmemh(path, in_record);
+      "acc": $readmemh(path, accept_record);
+      "ready": $readmemh(path, ready_record);
+      "tent": $readmemh(path, tent_record);
+      "dec": $readmemh(path, dec_record);
+      "info": $readmemh(path, info_record);
+      default: fail($sformatf("unknown case file %s", suffix));
+    endcase
+  endtask
+
+  task automatic load_case(input string name);
+    int accept_total;
+    case_name = name;
+    // filled with a value other than the terminator, so a file without one is found
+    for (int i = 0; i < TRANSFER_LIMIT; i++) begin
+      in_record[i] = '0;
+      accept_record[i] = '0;
+    end
+    for (int i = 0; i < EVENT_LIMIT; i++) begin
+      ready_record[i] = '0;
+      tent_record[i] = '0;
+      dec_record[i] = '0;
+      info_record[i] = '0;
+    end
+    read_hex_file("in");
+    read_hex_file("acc");
+    read_hex_file("ready");
+    read_hex_file("tent");
+    read_hex_file("dec");
+    read_hex_file("info");
+
+    // record counts up to the all-ones terminator
+    transfer_count = 0;
+    while (transfer_count < TRANSFER_LIMIT && in_record[transfer_count] != '1) begin
+      transfer_count++;
+    end
+    accept_total = 0;
+    while (accept_total < TRANSFER_LIMIT && accept_record[accept_total] != '1) begin
+      accept_total++;
+    end
+    ready_count = 0;
+    while (ready_count < EVENT_LIMIT && ready_record[ready_count] != '1) begin
+      ready_count++;
+    end
+    tent_count = 0;
+    while (tent_count < EVENT_LIMIT && tent_record[tent_count] != '1) begin
+      tent_count++;
+    end
+    dec_count = 0;
+    while (dec_count < EVENT_LIMIT && dec_record[dec_count] != '1) begin
+      dec_count++;
+    end
+    info_count = 0;
+    while (info_count < EVENT_LIMIT && info_record[info_count] != '1) begin
+      info_count++;
+    end
+    if (transfer_count == TRANSFER_LIMIT || ready_count == EVENT_LIMIT || tent_count == EVENT_LIMIT
+        || dec_count == EVENT_LIMIT || info_count == EVENT_LIMIT) begin
+      fail($sformatf("case %s: a file has no terminator or is too long for the bench", name));
+    end
+    if (transfer_count == 0) begin
+      fail($sformatf("case %s has no transfers", name));
+    end
+    if (accept_total != transfer_count) begin
+      fail($sformatf("case %s: %0d transfers but %0d accept cycles", name, transfer_count, accept_total));
+    end
+
+    frame_case();
+    check_case_consistency();
+    $display("case %s: %0d transfers, %0d packets, %0d symbols, %0d tentative and %0d decided events",
+             name, transfer_count, packet_total, symbol_total, tent_count, dec_count);
+  endtask
+
+  // port phases: idle, taps, chips
+  function automatic void close_packet(input int packet, input int transfer);
+    packet_end[packet] = transfer;
+    if (packet_symbols[packet] > 0) begin
+      symbol_is_last[packet_first_symbol[packet] + packet_symbols[packet] - 1] = 1'b1;
+    end
+  endfunction
+
+  function automatic void open_packet(input int transfer);
+    if (packet_total == PACKET_LIMIT) begin
+      $display("BENCH FAIL: case %s has too many packets for the bench", case_name);
+      $finish;
+    end
+    packet_first[packet_total] = transfer;
+    packet_end[packet_total] = -1;
+    packet_symbols[packet_total] = 0;
+    packet_first_symbol[packet_total] = symbol_total;
+    packet_config[packet_total] = in_record[transfer][9:4];
+    packet_total++;
+  endfunction
+
+  function automatic void frame_case();
+    int phase;
+    int taps;
+    int chips;
+    int packet;
+    logic tap;
+    logic last;
+    packet_total = 0;
+    symbol_total = 0;
+    phase = 0;
+    taps = 0;
+    chips = 0;
+    packet = -1;
+    for (int i = 0; i < EVENT_LIMIT; i++) begin
+      symbol_is_last[i] = 1'b0;
+    end
+    for (int i = 0; i < transfer_count; i++) begin
+      tap = in_record[i][31];
+      last = in_record[i][30];
+      case (phase)
+        0: begin
+          if (tap) begin
+            open_packet(i);
+            packet = packet_total - 1;
+            taps = 1;
+            phase = 1;
+          end
+        end
+        1: begin
+          if (tap) begin
+            taps++;
+            if (taps == 9) begin
+              phase = 2;
+              chips = 0;
+            end
+          end
+        end
+        default: begin
+          if (tap) begin
+            close_packet(packet, i);
+            open_packet(i);
+            packet = packet_total - 1;
+            taps = 1;
+            phase = 1;
+          end else begin
+            chips++;
+            if (chips == 8) begin
+              symbol_last_chip[symbol_total] = int'(accept_record[i]);
+              symbol_packet[symbol_total] = packet;
+              symbol_rate[symbol_total] = packet_config[packet][0];
+              symbol_total++;
+              packet_symbols[packet]++;
+              chips = 0;
+            end
+            if (last) begin
+              close_packet(packet, i);
+              phase = 0;
+            end
+          end
+        end
+      endcase
+    end
+  endfunction
+
+  // case against framing and fixed latencies
+  task automatic check_case_consistency();
+    int symbol;
+    int previous;
+    previous = -1;
+    last_expected_cycle = 0;
+    for (int i = 0; i < transfer_count; i++) begin
+      if (int'(accept_record[i]) <= previous || accept_record[i] < in_record[i][63:32]) begin
+        fail($sformatf("case %s: transfer %0d accept cycle %0d is out of order or before its offer",
+                       case_name, i, accept_record[i]));
+      end
+      previous = int'(accept_record[i]);
+    end
+    last_expected_cycle = previous;
+    previous = -1;
+    for (int i = 0; i < ready_count; i++) begin
+      if (int'(ready_record[i]) <= previous || ready_record[i] == 0) begin
+        fail($sformatf("case %s: ready change %0d at cycle %0d is out of order", case_name, i,
+                       ready_record[i]));
+      end
+      previous = int'(ready_record[i]);
+    end
+    if (previous > last_expected_cycle) begin
+      last_expected_cycle = previous;
+    end
+    if (tent_count != symbol_total) begin
+      fail($sformatf("case %s: %0d tentative events for %0d complete symbols", case_name, tent_count,
+                     symbol_total));
+    end
+    for (int i = 0; i < tent_count; i++) begin
+      if (int'(tent_record[i][47:16]) != symbol_last_chip[i] + TENT_LATENCY) begin
+        fail($sformatf("case %s: tentative event %0d at cycle %0d, not %0d cycles after its last chip %0d",
+                       case_name, i, tent_record[i][47:16], TENT_LATENCY, symbol_last_chip[i]));
+      end
+      if (int'(tent_record[i][47:16]) > last_expected_cycle) begin
+        last_expected_cycle = int'(tent_record[i][47:16]);
+      end
+    end
+    if (dec_count > symbol_total || info_count != dec_count) begin
+      fail($sformatf("case %s: %0d decided events and %0d offsets for %0d symbols", case_name,
+                     dec_count, info_count, symbol_total));
+    end
+    previous = -1;
+    for (symbol = 0; symbol < dec_count; symbol++) begin
+      if (int'(dec_record[symbol][47:16]) <= previous) begin
+        fail($sformatf("case %s: decided event %0d out of order", case_name, symbol));
+      end
+      previous = int'(dec_record[symbol][47:16]);
+      if (dec_record[symbol][8] != symbol_is_last[symbol]) begin
+        fail($sformatf("case %s: decided event %0d has dec_last %0d, framing gives %0d", case_name,
+                       symbol, dec_record[symbol][8], symbol_is_last[symbol]));
+      end
+      if (symbol_rate[symbol] && dec_record[symbol][7:4] != 4'd0) begin
+        fail($sformatf("case %s: decided event %0d at 5.5 Mb/s uses dec_data[7:4]", case_name, symbol));
+      end
+      if (int'(info_record[symbol]) != int'(dec_record[symbol][47:16]) - symbol_last_chip[symbol]) begin
+        fail($sformatf("case %s: offset %0d of symbol %0d differs from its decided cycle %0d less its last chip %0d",
+                       case_name, info_record[symbol], symbol, dec_record[symbol][47:16],
+                       symbol_last_chip[symbol]));
+      end
+      if (int'(info_record[symbol]) < DECISION_OFFSET) begin
+        fail($sformatf("case %s: symbol %0d leaves %0d cycles after its last chip, before its due cycle",
+                       case_name, symbol, info_record[symbol]));
+      end
+    end
+    if (previous > last_expected_cycle) begin
+      last_expected_cycle = previous;
+    end
+    for (int p = 0; p < packet_total; p++) begin
+      for (int i = packet_first[p]; i < transfer_count && (packet_end[p] < 0 || i < packet_end[p]); i++) begin
+        if (in_record[i][9:4] != packet_config[p]) begin
+          fail($sformatf("case %s: transfer %0d changes the ring values inside packet %0d", case_name, i, p));
+        end
+      end
+    end
+  endtask
+
+  function automatic bit case_has_late_symbol();
+    for (int i = 0; i < dec_count; i++) begin
+      if (int'(info_record[i]) > DECISION_OFFSET) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // inputs change a fifth of a period after the rising edge and outputs are read at the falling edge,
+  // so a netlist without delays sees no race through its clock tree
+  port_mode_t port_mode = PORT_OFF;
+  int edge_count = 0;
+  int start_edge = 0;
+  int release_edge = 0;
+  int first_ready_limit = 0;
+  real edge_time = 0.0;
+  real case_base_time = 0.0;
+  int case_cycle = 0;
+  int case_start_cycle = 0;
+  bit case_running = 1'b0;
+  bit case_done = 1'b0;
+  int next_transfer = 0;
+  int last_accept = -1;
+  int ready_pointer = 0;
+  int tent_pointer = 0;
+  int dec_pointer = 0;
+  bit ready_level = 1'b1;
+  bit hold_offer = 1'b0;
+  logic [63:0] held_transfer = '0;
+  bit probe_chip = 1'b0;
+  logic [7:0] last_tent_data = '0;
+  logic [7:0] last_dec_data = '0;
+  logic last_dec_last = 1'b0;
+  int tent_seen [EVENT_LIMIT];
+  int dec_seen [EVENT_LIMIT];
+  event cycle_done;
+
+  function automatic void offer(input logic [63:0] transfer);
+    chip_valid = 1'b1;
+    chip_tap = transfer[31];
+    chip_last = transfer[30];
+    chip_i = transfer[29:20];
+    chip_q = transfer[19:10];
+  endfunction
+
+  function automatic void begin_case();
+    port_mode = PORT_CASE;
+    case_running = 1'b1;
+    case_done = 1'b0;
+    case_cycle = case_start_cycle;
+    case_base_time = edge_time - real'(case_start_cycle) * period_ns;
+    next_transfer = 0;
+    last_accept = -1;
+    ready_pointer = 0;
+    while (ready_pointer < ready_count && int'(ready_record[ready_pointer]) <= case_start_cycle) begin
+      ready_pointer++;
+    end
+    tent_pointer = 0;
+    dec_pointer = 0;
+    ready_level = 1'b1;
+    hold_offer = 1'b0;
+  endfunction
+
+  function automatic int cycle_at(input real time_ns);
+    return $rtoi((time_ns - case_base_time) / period_ns + 1.0e-6);
+  endfunction
+
+  task automatic drive_port();
+    chip_valid = 1'b0;
+    chip_tap = 1'b0;
+    chip_last = 1'b0;
+    chip_i = '0;
+    chip_q = '0;
+    case (port_mode)
+      PORT_CASE: begin
+        if (next_transfer < transfer_count && case_cycle >= int'(in_record[next_transfer][63:32])
+            && case_cycle > last_accept) begin
+          offer(in_record[next_transfer]);
+        end
+      end
+      PORT_RESET, PORT_WAIT: begin
+        if (hold_offer) begin
+          offer(held_transfer);
+        end
+      end
+      PORT_WAIT_FIRST_READY: begin
+        if (probe_chip) begin
+          offer(64'd0);
+        end else begin
+          offer(in_record[0]);
+        end
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  task automatic expect_quiet(input string where, input bit ready_expected);
+    if (chip_ready !== ready_expected) begin
+      fail($sformatf("chip_ready is %b %s, expected %b", chip_ready, where, ready_expected));
+    end
+    if (tent_valid !== 1'b0 || dec_valid !== 1'b0) begin
+      fail($sformatf("tent_valid %b, dec_valid %b %s", tent_valid, dec_valid, where));
+    end
+    if (tent_data !== last_tent_data || dec_data !== last_dec_data || dec_last !== last_dec_last) begin
+      fail($sformatf("tent_data %h, dec_data %h, dec_last %b %s, expected %h, %h, %b", tent_data, dec_data,
+                     dec_last, where, last_tent_data, last_dec_data, last_dec_last));
+    end
+  endtask
+
+  task automatic check_case_cycle();
+    logic accepted;
+    logic accept_expected;
+    logic [47:0] expected;
+    logic [5:0] state;
+
+    // ready
+    if (ready_pointer < ready_count && int'(ready_record[ready_pointer]) == case_cycle) begin
+      ready_level = ~ready_level;
+      ready_pointer++;
+    end
+    if (chip_ready !== ready_level) begin
+      fail($sformatf("case %s cycle %0d: chip_ready %b, expected %b", case_name, case_cycle, chip_ready,
+                     ready_level));
+    end
+
+    // transfers
+    accepted = chip_valid && chip_ready;
+    accept_expected = next_transfer < transfer_count && int'(accept_record[next_transfer]) == case_cycle;
+    if (accepted && !accept_expected) begin
+      fail($sformatf("case %s cycle %0d: transfer %0d accepted, expected in cycle %0d", case_name, case_cycle,
+                     next_transfer, accept_record[next_transfer]));
+    end
+    if (!accepted && accept_expected) begin
+      fail($sformatf("case %s cycle %0d: transfer %0d not accepted (chip_valid %b, chip_ready %b)", case_name,
+                     case_cycle, next_transfer, chip_valid, chip_ready));
+    end
+    if (accepted) begin
+      last_accept = case_cycle;
+      next_transfer++;
+    end
+
+    // tentative decisions
+    if (tent_valid) begin
+      if (tent_pointer >= tent_count || int'(tent_record[tent_pointer][47:16]) != case_cycle) begin
+        fail($sformatf("case %s cycle %0d: unexpected tent_valid (tent_data %h)", case_name, case_cycle,
+                       tent_data));
+      end
+      expected = tent_record[tent_pointer];
+      if (tent_data !== expected[7:0]) begin
+        fail($sformatf("case %s cycle %0d: tentative event %0d tent_data %h, expected %h", case_name,
+                       case_cycle, tent_pointer, tent_data, expected[7:0]));
+      end
+      state = tent_data[5:0];
+      if (tent_pointer < symbol_total && symbol_rate[tent_pointer]
+          && !(state == 6'd4 || state == 6'd6 || state == 6'd12 || state == 6'd14)) begin
+        fail($sformatf("case %s cycle %0d: tent_data %h is not a 5.5 Mb/s codeword", case_name, case_cycle,
+                       tent_data));
+      end
+      tent_seen[tent_pointer] = case_cycle;
+      tent_pointer++;
+      last_tent_data = tent_data;
+    end else begin
+      if (tent_pointer < tent_count && int'(tent_record[tent_pointer][47:16]) == case_cycle) begin
+        fail($sformatf("case %s cycle %0d: tentative event %0d missing", case_name, case_cycle, tent_pointer));
+      end
+      if (tent_data !== last_tent_data) begin
+        fail($sformatf("case %s cycle %0d: tent_data changed to %h without tent_valid", case_name, case_cycle,
+                       tent_data));
+      end
+    end
+
+    // decided bits
+    if (dec_valid) begin
+      if (dec_pointer >= dec_count || int'(dec_record[dec_pointer][47:16]) != case_cycle) begin
+        fail($sformatf("case %s cycle %0d: unexpected dec_valid (dec_data %h, dec_last %b)", case_name,
+                       case_cycle, dec_data, dec_last));
+      end
+      expected = dec_record[dec_pointer];
+      if (dec_data !== expected[7:0] || dec_last !== expected[8]) begin
+        fail($sformatf("case %s cycle %0d: decided event %0d dec_data %h dec_last %b, expected %h %b", case_name,
+                       case_cycle, dec_pointer, dec_data, dec_last, expected[7:0], expected[8]));
+      end
+      dec_seen[dec_pointer] = case_cycle;
+      dec_pointer++;
+      last_dec_data = dec_data;
+      last_dec_last = dec_last;
+    end else begin
+      if (dec_pointer < dec_count && int'(dec_record[dec_pointer][47:16]) == case_cycle) begin
+        fail($sformatf("case %s cycle %0d: decided event %0d missing", case_name, case_cycle, dec_pointer));
+      end
+      if (dec_data !== last_dec_data || dec_last !== last_dec_last) begin
+        fail($sformatf("case %s cycle %0d: dec_data %h dec_last %b changed without dec_valid", case_name,
+                       case_cycle, dec_data, dec_last));
+      end
+    end
+
+    if (!case_done && next_transfer == transfer_count && ready_pointer == ready_count
+        && tent_pointer == tent_count && dec_pointer == dec_count
+        && case_cycle >= last_expected_cycle + QUIET_CYCLES) begin
+      case_done = 1'b1;
+    end
+  endtask
+
+  task automatic check_port();
+    case (port_mode)
+      PORT_RESET: begin
+        last_tent_data = '0;
+        last_dec_data = '0;
+        last_dec_last = 1'b0;
+        expect_quiet("during core reset", 1'b0);
+      end
+      PORT_WAIT: begin
+        expect_quiet($sformatf("at edge %0d after the core reset release", edge_count - release_edge), 1'b0);
+      end
+      PORT_WAIT_FIRST_READY: begin
+        if (chip_ready === 1'b1) begin
+          $display("chip_ready first high at edge %0d after the core reset release",
+                   edge_count - release_edge);
+          if (edge_count - release_edge < 7 || edge_count - release_edge > first_ready_limit) begin
+            fail($sformatf("chip_ready first high at edge %0d after the core reset release, expected 7 to %0d",
+                           edge_count - release_edge, first_ready_limit));
+          end
+          if (probe_chip) begin
+            probe_chip = 1'b0;
+            port_mode = PORT_IDLE;
+            expect_quiet("in the first ready cycle", 1'b1);
+          end else begin
+            begin_case();
+            check_case_cycle();
+          end
+        end else begin
+          if (edge_count - release_edge >= first_ready_limit) begin
+            fail($sformatf("chip_ready still low at edge %0d after the core reset release",
+                           edge_count - release_edge));
+          end
+          expect_quiet("before the first ready cycle", 1'b0);
+        end
+      end
+      PORT_IDLE: begin
+        expect_quiet("while idle", 1'b1);
+      end
+      PORT_CASE: begin
+        check_case_cycle();
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  initial begin : port_process
+    forever begin
+      @(posedge clk);
+      edge_count++;
+      edge_time = $realtime;
+      if (port_mode == PORT_CASE) begin
+        case_cycle++;
+      end
+      if (port_mode == PORT_WAIT && edge_count == start_edge) begin
+        begin_case();
+      end
+      #(period_ns * 0.2);
+      drive_port();
+      @(negedge clk);
+      check_port();
+      ->cycle_done;
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  task automatic wait_case_cycle(input int cycle);
+    while (!(port_mode == PORT_CASE && case_cycle >= cycle)) begin
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic wait_case_done();
+    while (!case_done) begin
+      @(cycle_done);
+    end
+  endtask
+
+  // ring register as far as known
+  logic [7:0] held_config = RING_DEFAULT;
+  logic [15:0] ring_model = {8'h00, RING_DEFAULT};
+  logic [15:0] ring_known = 16'h0000;
+  int updates_since_ring_reset = 0;
+  bit ring_busy = 1'b0;
+  bit ring_abort = 1'b0;
+  int last_update_cycle = 0;
+
+  task automatic ring_lock();
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+  endtask
+
+  task automatic ring_unlock();
+    ring_busy = 1'b0;
+  endtask
+
+  // shift 16 bits, bit 0 first
+  task automatic ring_transfer(input logic [15:0] word_in, output logic [15:0] word_out);
+    word_out = '0;
+    for (int k = 0; k < 16; k++) begin
+      @(negedge clk_ring);
+      word_out[k] = ring_dout;
+      ring_din = word_in[k];
+      ring_shift = 1'b1;
+    end
+    @(negedge clk_ring);
+    ring_shift = 1'b0;
+    ring_din = 1'b0;
+    if ((word_out & ring_known) !== (ring_model & ring_known)) begin
+      fail($sformatf("ring read back %h, expected %h in the bits %h", word_out, ring_model, ring_known));
+    end
+    ring_model = word_in;
+    ring_known = 16'hffff;
+  endtask
+
+  // update edge half a ring period ahead
+  task automatic ring_update_now();
+    ring_upd = 1'b1;
+    if (case_running) begin
+      last_update_cycle = cycle_at($realtime + ring_period_ns / 2.0);
+    end
+    @(negedge clk_ring);
+    ring_upd = 1'b0;
+    held_config = ring_model[7:0];
+    ring_known = 16'h00ff;
+    updates_since_ring_reset++;
+  endtask
+
+  task automatic ring_write(input logic [7:0] value);
+    logic [15:0] word;
+    ring_transfer({8'h00, value}, word);
+    @(negedge clk_ring);
+    ring_update_now();
+  endtask
+
+  task automatic ring_read_status(output logic [7:0] status, output int update_cycle);
+    logic [15:0] word;
+    ring_lock();
+    ring_transfer({8'h00, held_config}, word);
+    @(negedge clk_ring);
+    ring_update_now();
+    update_cycle = last_update_cycle;
+    ring_transfer({8'h00, held_config}, word);
+    status = word[15:8];
+    ring_unlock();
+  endtask
+
+  // ring reset of minimum length
+  task automatic ring_reset_pulse(input bit check_contents);
+    rst_ring_n = 1'b0;
+    #(2.0 * ring_period_ns);
+    rst_ring_n = 1'b1;
+    held_config = RING_DEFAULT;
+    ring_model = {8'h00, RING_DEFAULT};
+    ring_known = check_contents ? 16'hffff : 16'h0000;
+    updates_since_ring_reset = 0;
+  endtask
+
+  task automatic follower_wait(input int cycle, output bit stopped);
+    while (!(port_mode == PORT_CASE && case_cycle >= cycle) && !ring_abort) begin
+      @(cycle_done);
+    end
+    stopped = ring_abort;
+  endtask
+
+  // one packet's values, updated inside its window
+  task automatic ring_write_for_packet(input int p, input logic [7:0] wanted, input bit late,
+                                       output bit stopped);
+    logic [15:0] word;
+    int window_open;
+    int window_close;
+    int next_edge;
+    stopped = 1'b0;
+    window_open = int'(accept_record[packet_first[p - 1]]) + 1;
+    window_close = int'(accept_record[packet_first[p]]) - RING_WINDOW;
+    ring_transfer({8'h00, wanted}, word);
+    forever begin
+      @(negedge clk_ring);
+      if (ring_abort) begin
+        stopped = 1'b1;
+        return;
+      end
+      next_edge = cycle_at($realtime + ring_period_ns / 2.0);
+      if (next_edge > window_close) begin
+        fail($sformatf("case %s: no ring edge left for packet %0d's values before cycle %0d", case_name, p,
+                       window_close));
+      end
+      if (next_edge >= window_open && (!late || cycle_at($realtime + 1.5 * ring_period_ns) > window_close)) begin
+        break;
+      end
+    end
+    ring_update_now();
+    $display("ring update for packet %0d (values %h) in case cycle %0d, %0d cycles before its first tap", p,
+             wanted, last_update_cycle, int'(accept_record[packet_first[p]]) - last_update_cycle);
+  endtask
+
+  // late writes land 12 to 17 cycles before the first tap, early ones at the first edge after the previous
+  // packet's first tap
+  task automatic ring_follow(input ring_mode_t mode, input bit use_spare, input bit extra_first);
+    logic [7:0] wanted;
+    bit late;
+    bit stopped;
+    if (extra_first) begin
+      ring_lock();
+      ring_write(held_config);
+      $display("extra ring update in case cycle %0d", last_update_cycle);
+      ring_unlock();
+    end
+    for (int p = 1; p < packet_total; p++) begin
+      late = mode == RING_LATE || (mode == RING_ALTERNATE && p % 3 == 0);
+      if (late) begin
+        follower_wait(int'(accept_record[packet_first[p]]) - RING_WINDOW - LATE_LEAD, stopped);
+        if (stopped) begin
+          return;
+        end
+      end
+      ring_lock();
+      if (ring_abort) begin
+        ring_unlock();
+        return;
+      end
+      wanted = {use_spare ? p[1:0] : 2'b00, packet_config[p]};
+      if (wanted != held_config) begin
+        ring_write_for_packet(p, wanted, late, stopped);
+      end
+      ring_unlock();
+      if (stopped) begin
+        return;
+      end
+    end
+  endtask
+
+  task automatic stop_ring_follower();
+    ring_abort = 1'b1;
+    wait (!ring_busy);
+    repeat (2) @(negedge clk_ring);
+    ring_abort = 1'b0;
+  endtask
+
+  // status bounds at an update edge in case cycle `cycle`: a packet counts from its end at the latest
+  // once its last symbol has left, and late once a late symbol has left
+  task automatic check_status(input logic [7:0] status, input int cycle);
+    int lowest;
+    int highest;
+    bit late_low;
+    bit late_high;
+    int last_symbol;
+    lowest = 0;
+    highest = 0;
+    late_low = 1'b0;
+    late_high = 1'b0;
+    for (int p = 0; p < packet_total; p++) begin
+      if (packet_symbols[p] == 0 || packet_end[p] < 0) begin
+        continue;
+      end
+      last_symbol = packet_first_symbol[p] + packet_symbols[p] - 1;
+      if (int'(accept_record[packet_end[p]]) < cycle) begin
+        highest++;
+      end
+      if (last_symbol < dec_count && int'(dec_record[last_symbol][47:16]) + STATUS_SETTLE <= cycle) begin
+        lowest++;
+      end
+    end
+    for (int i = 0; i < dec_count; i++) begin
+      if (int'(info_record[i]) > DECISION_OFFSET) begin
+        if (int'(dec_record[i][47:16]) + STATUS_SETTLE <= cycle) begin
+          late_low = 1'b1;
+        end
+        if (int'(dec_record[i][47:16]) < cycle) begin
+          late_high = 1'b1;
+        end
+      end
+    end
+    $display("status %h at case cycle %0d: packets %0d, late %b (expected packets %0d to %0d, late %b to %b)",
+             status, cycle, status[6:0], status[7], lowest, highest, late_low, late_high);
+    if (highest > 127) begin
+      fail("the case ends more than 127 packets, beyond the bench's status check");
+    end
+    if (int'(status[6:0]) < lowest || int'(status[6:0]) > highest) begin
+      fail($sformatf("status packets %0d at case cycle %0d, expected %0d to %0d", status[6:0], cycle, lowest,
+                     highest));
+    end
+    if (status[7] < late_low || status[7] > late_high) begin
+      fail($sformatf("status late %b at case cycle %0d, expected %b to %b", status[7], cycle, late_low,
+                     late_high));
+    end
+  endtask
+
+  task automatic read_and_check_status();
+    logic [7:0] status;
+    int cycle;
+    ring_read_status(status, cycle);
+    check_status(status, cycle);
+  endtask
+
+  // figures
+  task automatic print_figures(input bit with_symbol_cycles);
+    int recursion;
+    int offset;
+    int span;
+    int pairs;
+    recursion = 0;
+    offset = 0;
+    span = 0;
+    pairs = 0;
+    for (int i = 0; i < tent_count; i++) begin
+      if (tent_seen[i] - symbol_last_chip[i] > recursion) begin
+        recursion = tent_seen[i] - symbol_last_chip[i];
+      end
+    end
+    for (int i = 0; i < dec_count; i++) begin
+      if (dec_seen[i] - symbol_last_chip[i] > offset) begin
+        offset = dec_seen[i] - symbol_last_chip[i];
+      end
+    end
+    for (int i = 1; i < symbol_total; i++) begin
+      if (symbol_packet[i] == symbol_packet[i - 1]) begin
+        span += symbol_last_chip[i] - symbol_last_chip[i - 1];
+        pairs++;
+      end
+    end
+    if (with_symbol_cycles) begin
+      if (pairs == 0) begin
+        fail("no two symbols in one packet to measure the symbol period");
+      end
+      if (span % pairs == 0) begin
+        $display("FIGURE symbol_cycles %0d", span / pairs);
+      end else begin
+        $display("FIGURE symbol_cycles %0.2f", real'(span) / real'(pairs));
+      end
+    end
+    $display("FIGURE recursion_cycles %0d", recursion);
+    $display("FIGURE decision_offset_cycles %0d", offset);
+  endtask
+
+  // resets
+  function automatic logic [7:0] first_config();
+    return {2'b00, packet_config[0]};
+  endfunction
+
+  // the case starts in the first ready cycle, the seventh edge after the release
+  task automatic release_to_case(input int start_cycle);
+    @(cycle_done);
+    case_start_cycle = start_cycle;
+    hold_offer = int'(in_record[0][63:32]) <= start_cycle;
+    held_transfer = in_record[0];
+    rst_n = 1'b1;
+    release_edge = edge_count;
+    start_edge = edge_count + 7;
+    port_mode = PORT_WAIT;
+    wait (port_mode == PORT_CASE);
+  endtask
+
+  // a chip offered from the release on must be taken, and discarded, at the seventh edge
+  task automatic release_to_idle();
+    @(cycle_done);
+    probe_chip = 1'b1;
+    first_ready_limit = 7;
+    rst_n = 1'b1;
+    release_edge = edge_count;
+    port_mode = PORT_WAIT_FIRST_READY;
+    wait (port_mode == PORT_IDLE);
+  endtask
+
+  // the case's first transfer is offered from the release on and taken in the first ready cycle
+  task automatic release_to_first_ready(input int limit);
+    @(cycle_done);
+    case_start_cycle = 0;
+    probe_chip = 1'b0;
+    first_ready_limit = limit;
+    rst_n = 1'b1;
+    release_edge = edge_count;
+    port_mode = PORT_WAIT_FIRST_READY;
+    wait (port_mode == PORT_CASE);
+  endtask
+
+  task automatic start_case_from_idle();
+    @(cycle_done);
+    case_start_cycle = 0;
+    start_edge = edge_count + 1;
+    port_mode = PORT_WAIT;
+    wait (port_mode == PORT_CASE);
+  endtask
+
+  task automatic assert_core_reset();
+    @(cycle_done);
+    $display("core reset in case cycle %0d after %0d ring updates", case_cycle, updates_since_ring_reset);
+    rst_n = 1'b0;
+    case_running = 1'b0;
+    port_mode = PORT_RESET;
+    hold_offer = next_transfer < transfer_count;
+    held_transfer = in_record[next_transfer < transfer_count ? next_transfer : 0];
+  endtask
+
+  // both domains from reset, the first packet's values written while the core is held
+  task automatic reset_both_domains(input logic [7:0] first_values);
+    rst_n = 1'b0;
+    rst_ring_n = 1'b0;
+    wait_cycles(4);
+
+    // From a random start a synchronized reset may already be low and never fall, so flops behind a
+    // closed clock gate keep their values. A second assertion after a release gives it a falling edge.
+    rst_n = 1'b1;
+    rst_ring_n = 1'b1;
+    repeat (3) @(negedge clk_ring);
+    rst_n = 1'b0;
+    rst_ring_n = 1'b0;
+    wait_cycles(4);
+    port_mode = PORT_RESET;
+    repeat (3) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    held_config = RING_DEFAULT;
+    ring_model = {8'h00, RING_DEFAULT};
+    ring_known = 16'h0000;
+    updates_since_ring_reset = 0;
+    repeat (3) @(negedge clk_ring);
+    if (first_values != RING_DEFAULT) begin
+      ring_write(first_values);
+    end
+    repeat (3) @(negedge clk_ring);
+  endtask
+
+  task automatic start_from_reset(input logic [7:0] first_values);
+    reset_both_domains(first_values);
+    release_to_case(0);
+  endtask
+
+  // runs
+  task automatic run_plain_case(input string name, input bit figures, input bit symbol_figure);
+    load_case(name);
+    start_from_reset(first_config());
+    fork
+      ring_follow(RING_EARLY, 1'b0, 1'b0);
+    join_none
+    wait_case_done();
+    wait (!ring_busy);
+    read_and_check_status();
+    if (figures) begin
+      print_figures(symbol_figure);
+    end
+  endtask
+
+  // stop with symbols in flight, before any write for the next packet
+  function automatic int stop_in_first_packet();
+    int symbol;
+    int stop;
+    if (packet_total == 0 || packet_symbols[0] == 0) begin
+      $display("BENCH FAIL: %s: case %s has no symbol in its first packet to interrupt", test_name, case_name);
+      $finish;
+    end
+    symbol = packet_symbols[0] > 3 ? 2 : packet_symbols[0] - 1;
+    stop = symbol_last_chip[symbol] + 20;
+    if (packet_total > 1 && stop > int'(accept_record[packet_first[1]]) - RING_WINDOW - LATE_LEAD - 10) begin
+      stop = int'(accept_record[packet_first[1]]) - RING_WINDOW - LATE_LEAD - 10;
+    end
+    return stop;
+  endfunction
+
+  // Core resets in mid-traffic after an odd and then an even number of ring updates. The restarted case
+  // starts on values other than the defaults, and its count begins at its first offer, so its first tap
+  // meets the first ready cycle. An idle core cannot tell that cycle from cycle 0.
+  task automatic run_reset_core();
+    int stop;
+    int start_cycle;
+    logic [7:0] restart_values;
+    load_case(RESTART_CASE);
+    restart_values = first_config();
+    start_cycle = int'(in_record[0][63:32]);
+    if (restart_values == RING_DEFAULT) begin
+      fail($sformatf("case %s starts on the ring defaults, so a restart cannot show which values it took",
+                     case_name));
+    end
+    load_case(RESET_CASE);
+    stop = stop_in_first_packet();
+    start_from_reset(first_config());
+    ring_lock();
+    ring_write(restart_values);
+    ring_unlock();
+    wait_case_cycle(stop);
+    for (int round = 0; round < 2; round++) begin
+      assert_core_reset();
+      wait_cycles(2);
+      load_case(RESTART_CASE);
+      release_to_case(start_cycle);
+      fork
+        ring_follow(RING_LATE, 1'b0, round == 0);
+      join_none
+      if (round == 0) begin
+        wait_case_cycle(stop_in_first_packet());
+        stop_ring_follower();
+        if (held_config != restart_values) begin
+          fail("the ring was rewritten before the planned core reset");
+        end
+      end
+    end
+    wait_case_done();
+    wait (!ring_busy);
+    read_and_check_status();
+  endtask
+
+  // ring resets in mid-packet after odd and even update counts, next packet on the defaults
+  task automatic run_reset_ring();
+    int moment;
+    logic [15:0] word;
+    load_case(RESET_CASE);
+    if (packet_total < 2 || {2'b00, packet_config[1]} != RING_DEFAULT || packet_symbols[0] < 6) begin
+      fail($sformatf("case %s needs a packet of 6 symbols or more followed by one on the defaults", case_name));
+    end
+    moment = symbol_last_chip[4] + 10;
+    start_from_reset(first_config());
+    fork
+      ring_follow(RING_LATE, 1'b0, 1'b0);
+    join_none
+    for (int round = 0; round < 2; round++) begin
+      wait_case_cycle(moment);
+      ring_lock();
+      for (int k = 0; k <= round; k++) begin
+        ring_write(~RING_DEFAULT);
+      end
+      $display("ring reset in case cycle %0d after %0d ring updates", cycle_at($realtime),
+               updates_since_ring_reset);
+      @(negedge clk_ring);
+      ring_reset_pulse(1'b1);
+      repeat (3) @(negedge clk_ring);
+      ring_transfer(ring_model, word);
+      ring_unlock();
+      if (round == 0) begin
+        wait_case_cycle(int'(tent_record[tent_count - 1][47:16]) + 1);
+        stop_ring_follower();
+        assert_core_reset();
+        wait_cycles(2);
+        release_to_case(0);
+        fork
+          ring_follow(RING_LATE, 1'b0, 1'b0);
+        join_none
+      end
+    end
+    wait_case_done();
+    wait (!ring_busy);
+    read_and_check_status();
+  endtask
+
+  // The ring reset may still be crossing when the core leaves reset, so the case starts in whichever
+  // cycle chip_ready first rises.
+  task automatic run_reset_both();
+    int stop;
+    load_case(RESET_CASE);
+    if (first_config() != RING_DEFAULT) begin
+      fail($sformatf("case %s must start on the ring defaults for a restart after a ring reset", case_name));
+    end
+    stop = stop_in_first_packet();
+    start_from_reset(first_config());
+    fork
+      ring_follow(RING_LATE, 1'b0, 1'b0);
+    join_none
+    wait_case_cycle(stop);
+    stop_ring_follower();
+    ring_lock();
+    assert_core_reset();
+    rst_ring_n = 1'b0;
+    fork
+      begin
+        #(2.0 * ring_period_ns);
+        rst_ring_n = 1'b1;
+      end
+    join_none
+    wait_cycles(2);
+    held_config = RING_DEFAULT;
+    ring_model = {8'h00, RING_DEFAULT};
+    ring_known = 16'hffff;
+    updates_since_ring_reset = 0;
+    ring_unlock();
+    release_to_first_ready(FIRST_READY_LIMIT);
+    fork
+      ring_follow(RING_EARLY, 1'b0, 1'b0);
+    join_none
+    wait_case_done();
+    wait (!ring_busy);
+    read_and_check_status();
+  endtask
+
+  // ring updates near packet starts, spare bits set, status as packets leave
+  task automatic run_ring();
+    int last_symbol;
+    load_case(RING_CASE);
+    start_from_reset(first_config());
+    fork
+      ring_follow(RING_ALTERNATE, 1'b1, 1'b0);
+    join_none
+    for (int p = 0; p < packet_total; p++) begin
+      if (packet_symbols[p] == 0 || packet_end[p] < 0) begin
+        continue;
+      end
+      last_symbol = packet_first_symbol[p] + packet_symbols[p] - 1;
+      if (last_symbol < dec_count) begin
+        wait_case_cycle(int'(dec_record[last_symbol][47:16]) + STATUS_SETTLE);
+        if (int'(accept_record[transfer_count - 1]) < case_cycle) begin
+          read_and_check_status();
+        end
+      end
+    end
+    wait_case_done();
+    wait (!ring_busy);
+    read_and_check_status();
+  endtask
+
+  // ring reset in core cycle `delay` of an update's crossing
+  task automatic crossing_trial(input int delay);
+    logic [15:0] word;
+    real update_time;
+    real cycle_start;
+    real target;
+    ring_lock();
+    ring_transfer({8'h00, ~RING_DEFAULT}, word);
+    @(negedge clk_ring);
+    ring_upd = 1'b1;
+    update_time = $realtime + ring_period_ns / 2.0;
+    #(ring_period_ns / 2.0 + 0.1);
+    ring_upd = 1'b0;
+    cycle_start = edge_time;
+    while (cycle_start > update_time) begin
+      cycle_start -= period_ns;
+    end
+    target = cycle_start + (real'(delay) + 0.5) * period_ns;
+    if (target > $realtime) begin
+      #(target - $realtime);
+    end
+    $display("ring reset %0.3f ns after an update edge, in core cycle %0d of its crossing",
+             $realtime - update_time, delay);
+    ring_reset_pulse(1'b0);
+    repeat (2) @(negedge clk_ring);
+    ring_unlock();
+    wait_cycles(RING_WINDOW + 2);
+  endtask
+
+  // each trial is followed by a packet on the values that the core holds
+  task automatic run_ring_crossing();
+    load_case(RESET_CASE);
+    if (first_config() != RING_DEFAULT || packet_symbols[0] < 3) begin
+      fail($sformatf("case %s must start with a packet of 3 symbols on the ring defaults", case_name));
+    end
+    reset_both_domains(RING_DEFAULT);
+    for (int trial = 0; trial < CROSSING_TRIALS; trial++) begin
+      if (trial > 0) begin
+        assert_core_reset();
+        wait_cycles(2);
+      end
+      release_to_idle();
+      crossing_trial(trial);
+      start_case_from_idle();
+      if (trial < CROSSING_TRIALS - 1) begin
+        wait_case_cycle(int'(tent_record[2][47:16]) + 1);
+      end
+    end
+    wait_case_done();
+    read_and_check_status();
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+      fail("no +test= given");
+    end
+    #1;
+    rst_n = 1'b0;
+    rst_ring_n = 1'b0;
+    case (test_name)
+      "workload": run_plain_case("workload", 1'b1, 1'b1);
+      "rate55": run_plain_case("rate55", 1'b1, 1'b0);
+      "backtoback": run_plain_case("backtoback", 1'b0, 1'b0);
+      "pacing": run_plain_case("pacing", 1'b0, 1'b0);
+      "saturate": run_plain_case("saturate", 1'b0, 1'b0);
+      "short": run_plain_case("short", 1'b0, 1'b0);
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      "ring": run_ring();
+      "ring_crossing": run_ring_crossing();
+      default: fail("unknown test");
+    endcase
+    wait_cycles(QUIET_CYCLES);
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
