@@ -163,7 +163,7 @@ def backtoback():
 def pacing():
     case = Case("pacing", 4, (RATE_11, 1, 5))
     gaps = jitter_gaps(case.generator, 320)
-    gaps[8 * 10 + 3] += 30
+    gaps[8 * 10 + 3] += 15
     gaps[8 * 24 + 7] += 300
     taps = factory_channel(case.generator, 5, 0.08, 0.25)
     last_chip = case.packet((RATE_11, 1, 5), taps, 40, snr_db=12, gaps=gaps, last=False)

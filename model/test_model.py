@@ -111,7 +111,7 @@ def test_timing():
     assert packet.build_start == 9 and packet.end == packet.symbols[-1].cycle
     tentative, releases = release(port, 20)
     assert all(r.offset == timing.DECISION_OFFSET and not r.late for r in releases)
-    assert [cycle for cycle, _ in tentative] == [s.cycle + 28 for s in packet.symbols]
+    assert [cycle for cycle, _ in tentative] == [s.cycle + timing.TENTATIVE_CYCLE for s in packet.symbols]
 
     # a stall beyond the window, and a late end of the packet
     stalled = list(nominal)
@@ -124,7 +124,7 @@ def test_timing():
     assert end == cycles[-1] + 600 and port.packets[0].end == end
     late = [n for n, r in enumerate(releases) if r.late]
     assert late == list(range(10)), late
-    assert releases[0].cycle == cycles[16] + 64
+    assert releases[0].cycle == cycles[16] + timing.TRACEBACK_READY
     assert releases[4].cycle == end + 2 + 2 * 15 + 3
     assert releases[10].offset == timing.DECISION_OFFSET
     assert all(b.cycle > a.cycle for a, b in zip(releases, releases[1:]))

@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 from estimator import TAPS, TRACEBACK_DEPTH
 
-LANES = 4
+LANES = 2
 GROUPS = -(-64 // LANES)
 BUILD_GAP = GROUPS + 9
 BUILD_CYCLES = 80

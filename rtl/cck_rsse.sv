@@ -1,5 +1,5 @@
 module cck_rsse #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        clk_ring,
@@ -45,6 +45,7 @@ module cck_rsse #(
   logic         sym_rate;
   logic [2:0]   sym_amp;
   logic         sym_half;
+  logic [17:0]  sym_power;
   logic         sym_last;
   logic         pkt_init;
   logic         build_start;
@@ -107,6 +108,7 @@ module cck_rsse #(
     .sym_rate(sym_rate),
     .sym_amp(sym_amp),
     .sym_half(sym_half),
+    .sym_power(sym_power),
     .sym_last(sym_last),
     .pkt_init(pkt_init),
     .build_start(build_start),
@@ -180,6 +182,7 @@ module cck_rsse #(
       .sym_rate(sym_rate),
       .sym_amp(sym_amp),
       .sym_half(sym_half),
+      .sym_power(sym_power),
       .tail_write(tail_write),
       .tail_address(tail_address),
       .tail_data(tail_data),
@@ -240,7 +243,9 @@ module cck_rsse #(
   );
 
   // east edge
-  traceback u_traceback (
+  traceback #(
+    .LANES(LANES)
+  ) u_traceback (
     .clk(clk),
     .reset_n(reset_n),
     .test_enable(scan_en),

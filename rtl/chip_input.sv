@@ -24,6 +24,7 @@ module chip_input #(
   output logic        [2:0] sym_amp,
   output logic              sym_half,
   output logic              sym_last,
+  output logic       [17:0] sym_power,
 
   output logic              pkt_init,
   output logic              build_start,
@@ -370,6 +371,73 @@ module chip_input #(
       sym_amp <= packet_amp;
       sym_half <= first_symbol | odd_symbol;
       sym_last <= port_last;
+    end
+  end
+
+  // symbol power, squares in cycle 2 and their sum in cycle 3
+  logic        square_step;
+  logic        sum_step;
+  logic        square_clk;
+  logic        power_clk;
+  logic [14:0] chip_power [8];
+  logic [17:0] power_sum;
+
+  always_ff @(posedge unit_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      square_step <= 1'b0;
+      sum_step <= 1'b0;
+    end else begin
+      square_step <= take_eighth;
+      sum_step <= square_step;
+    end
+  end
+
+  clock_gate u_square_gate (
+    .clk(unit_clk),
+    .enable(square_step),
+    .test_enable(test_enable),
+    .gated_clk(square_clk)
+  );
+
+  clock_gate u_power_gate (
+    .clk(unit_clk),
+    .enable(sum_step),
+    .test_enable(test_enable),
+    .gated_clk(power_clk)
+  );
+
+  for (genvar k = 0; k < 8; k++) begin : gen_square
+    logic signed [7:0]  chip_real;
+    logic signed [7:0]  chip_imaginary;
+    logic signed [15:0] square_real;
+    logic signed [15:0] square_imaginary;
+
+    assign chip_real = sym_i[8 * k +: 8];
+    assign chip_imaginary = sym_q[8 * k +: 8];
+    assign square_real = chip_real * chip_real;
+    assign square_imaginary = chip_imaginary * chip_imaginary;
+
+    always_ff @(posedge square_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        chip_power[k] <= 15'd0;
+      end else begin
+        chip_power[k] <= square_real[14:0] + square_imaginary[14:0];
+      end
+    end
+  end
+
+  always_comb begin
+    power_sum = 18'd0;
+    for (int k = 0; k < 8; k++) begin
+      power_sum = power_sum + 18'(chip_power[k]);
+    end
+  end
+
+  always_ff @(posedge power_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sym_power <= 18'd0;
+    end else begin
+      sym_power <= power_sum;
     end
   end
 

@@ -1,4 +1,6 @@
-module traceback (
+module traceback #(
+  parameter int LANES = 4
+) (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         test_enable,
@@ -23,7 +25,8 @@ module traceback (
 
   localparam int DECISION_OFFSET = 1850;
   localparam int TRACE_DEPTH = 16;
-  localparam int FINAL_AGE = 64;
+  localparam int GROUPS = (64 + LANES - 1) / LANES;
+  localparam int FINAL_AGE = (LANES == 5) ? GROUPS + 49 : GROUPS + 48;
   localparam logic [6:0] AGE_LIMIT = 7'd127;
 
   // entries are allocated in cycle 2 of a symbol and due in cycle DECISION_OFFSET,

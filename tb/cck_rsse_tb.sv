@@ -6,7 +6,7 @@ module cck_rsse_tb;
   localparam int EVENT_LIMIT = 4096;
   localparam int PACKET_LIMIT = 512;
   localparam int RING_WINDOW = 12;
-  localparam int TENT_LATENCY = 28;
+  localparam int TENT_LATENCY = 44;
   localparam int DECISION_OFFSET = 1850;
   localparam int QUIET_CYCLES = 64;
   localparam int STATUS_SETTLE = 100;
