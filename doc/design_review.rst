@@ -5,10 +5,14 @@ cck_rsse design review
 The plan was reviewed against the requirements by working concrete cases
 through it and recomputing its budgets. Each row gives the failing case, its
 severity, the fix as it stands in the cck_rsse specification, and the test or
-run that covers it. A test marked planned is not yet written. Rows R14 to R16
-come from a second reading of the plan, and rows from R17 on from working cases
-through the specification. Cycle numbers are for four lanes unless a row says
-otherwise.
+run that covers it. A test marked planned is not yet written or run. Bench runs
+marked as passing passed together in the sign-off bench check of all eleven runs
+at commit 9fa34ab, and the six model tests pass. Rows R14 to R16 come from a
+second reading of the plan, rows R17 to R22 from working cases through the
+specification, and R23 from the first synthesis. The failing cases up to R16
+describe the plan at four lanes. Fixes are given for two lanes, the design's
+value, with formulas in the number of survivor groups ``G`` where the lane
+count matters.
 
 .. list-table::
    :header-rows: 1
@@ -27,15 +31,15 @@ otherwise.
      - high
      - The branch term weights the correlation by ``2^(a+1)`` (section
        Arithmetic, Branch term).
-     - Model test decoding a noiseless 9-tap channel with no error (planned).
-       Bench run workload, bit-exact (planned).
+     - Model test decoding a noiseless 9-tap channel with no error (passes).
+       Bench run workload, bit-exact (passes).
    * - R2
      - At 5.5 Mb/s the four live states fell into two decision words while one
        word was written, so the traceback read stale entries.
      - high
      - Index ``16 phi3 + 4 phi2 + phi4`` puts the four states at 4, 6, 12 and
        14, all in word 0, and only word 0 is written at that rate.
-     - Bench run rate55 (planned).
+     - Bench run rate55 (passes).
    * - R3
      - At 5.5 Mb/s the 60 unused survivors kept old metrics, and after some
        modulo drift the best-state search picked one, so ``tent_data`` showed
@@ -44,8 +48,8 @@ otherwise.
      - high
      - A valid bit per survivor. Invalid survivors take part in no compare and
        no best-state search, and states not active at the rate become invalid.
-     - Bench run rate55 with an assertion that ``tent_data`` is a codeword of
-       the packet's rate (planned).
+     - Bench run rate55 with a check that ``tent_data`` is a codeword of the
+       packet's rate (passes).
    * - R4
      - The modulo bound covered the survivor spread only. With tails at
        plus or minus 63 and equal metrics the candidates into state 0 spanned
@@ -57,23 +61,26 @@ otherwise.
        32,767 without the symbol's power, clamped the true candidate at
        ``amp_exp`` 6 and gave 1,733 bit errors in 4,000 without noise. The
        model checks the spread and the RTL asserts it.
-     - Bench run saturate with the bound asserted (planned).
+     - Bench run saturate, bit-exact, with the bound asserted in the RTL
+       (passes). Model test of the bound (passes).
    * - R5
      - A tail saturated to -64 gives an energy of 65,536, which wraps to 0 in
        16 bits.
      - medium
      - Tails saturate symmetrically to plus or minus 63, so the energy is at
        most 63,504.
-     - Bench run saturate, bit-exact against the model (planned).
+     - Bench run saturate, bit-exact against the model (passes). Model test of
+       tail saturation (passes).
    * - R6
      - The next packet's first tap replaced the rate and scaling of the packet
        still draining, and its tail builder could write the tail tables while
        the last symbol still read them.
      - high
      - Ring values travel with each symbol to the release queue. The tail
-       builder starts at ``B0 = max(T9 + 1, L + 25)``, after the last symbol
-       has left the lanes, with ``chip_ready`` low through the build phase.
-     - Bench run backtoback (planned).
+       builder starts at ``B0 = max(T9 + 1, L + G + 9)`` (``L + 41``), after
+       the last symbol has left the lanes, with ``chip_ready`` low through the
+       build phase.
+     - Bench run backtoback (passes).
    * - R7
      - A core reset alone restarted the update synchronizer at 0, so after an
        even number of updates the core ran on its defaults while the ring read
@@ -82,18 +89,21 @@ otherwise.
      - high
      - The core captures the ring's held values when it leaves reset, and
        ``chip_ready`` stays low until a capture is accepted.
-     - Reset runs, each domain alone in traffic, after odd and even numbers of
-       updates, at the minimum length (planned).
+     - Bench runs reset_core, reset_ring and reset_both, each domain alone in
+       traffic and both together, after odd and even numbers of updates, at the
+       minimum length (pass).
    * - R8
      - A traceback at a fixed time after the newest symbol traced only 15 deep
        after a 15-cycle stall, so the bits differed from an untimed model.
        Decision writes could also meet traceback reads on the single port.
      - medium
      - The traceback of symbol ``n`` starts when symbol ``n + 16`` has its best
-       state, or at the packet's end. Release at ``L(n) + 1850`` within the
-       stated pacing window and by the release formula beyond it. Writes and
-       reads never meet at the accepted pacing, and the RTL asserts it.
-     - Bench run pacing (planned).
+       state, or at the packet's end. Release at ``L(n) + 1850`` while
+       ``L(n + 16) - L(n)`` is at most ``1802 - G`` (1,770), and by the
+       release formula beyond it. Writes and reads never meet at the accepted
+       pacing, and the RTL asserts it.
+     - Bench run pacing, gaps of 13 and 14 cycles with a 15-cycle stall inside
+       the window and a 300-cycle stall beyond it (passes).
    * - R9
      - Scan values shifting through a reset synchronizer's flops reset the
        design and cleared the chains in mid-shift.
@@ -107,19 +117,21 @@ otherwise.
        of the middle band, lanes and bank columns overlapped over only 58% of
        their span.
      - high
-     - All ten macros in one macro column on the west side, lanes and bank
-       columns sharing the rest of the width. Not yet in the specification.
+     - All macros, six at two lanes, in one macro column on the west side,
+       lanes and bank columns sharing the rest of the width. Not yet in the
+       specification.
      - Layout run, first placement with lane-to-bank wire length and
        congestion (planned).
    * - R11
      - Three 18-bit compare levels in one cycle need about 7.1 ns at the slow
        corner against 6.67 ns.
      - high
-     - Two levels a cycle. The best-state search takes cycles 24 to 26 and
-       ``tent_valid`` is at the port in cycle 28. Five lanes add a third level
-       across the lanes and one cycle.
-     - Layout run, routed timing at the slow corner. Bench run workload,
-       figure ``recursion_cycles`` (planned).
+     - Two levels a cycle. The best-state search takes cycles ``8 + G`` to
+       ``10 + G`` (40 to 42) and ``tent_valid`` is at the port in cycle
+       ``12 + G`` (44). Five lanes add a third level across the lanes and one
+       cycle.
+     - Layout run, routed timing at the slow corner (planned). Bench run
+       workload, figure ``recursion_cycles`` of 44 (passes).
    * - R12
      - A middle band 370 um tall holds about 0.65 mm2 of bank cells in
        0.69 mm2, 94% dense.
@@ -143,7 +155,7 @@ otherwise.
      - ``chip_last`` on any chip, or a tap in the chips phase, ends the packet.
        The incomplete symbol is discarded, the final traceback starts from the
        last complete symbol, and late symbols follow the release formula.
-     - Bench run short (planned).
+     - Bench run short (passes).
    * - R15
      - After a reset the capture of ring values was timed by the reset, not by
        the update flag. An update at the same moment could give a mixed
@@ -153,14 +165,15 @@ otherwise.
      - A shadow capture is accepted only after the synchronized flag and ring
        reset have been stable for three cycles, and ``chip_ready`` stays low
        until then.
-     - Reset runs and bench run ring (planned).
+     - Bench runs reset_core, reset_ring, reset_both, ring and ring_crossing
+       (pass).
    * - R16
      - Status sent to the ring by a toggle without acknowledge was lost when it
        changed twice between ring edges, or captured mixed.
      - medium
      - Request and acknowledge toggles, with the holding register stable while
        a request is open.
-     - Bench run ring (planned).
+     - Bench run ring (passes).
    * - R17
      - ``B0`` and the final traceback start ``S`` use four-lane constants. At
        two lanes (32 groups), with ``chip_last`` in cycle ``L`` and taps in
@@ -172,21 +185,26 @@ otherwise.
        cycles assume bits ready in cycle 64, which at two lanes is cycle
        80.
      - medium
-     - Open. ``B0``, ``S``, the ready cycle and the pacing window are to be
-       stated in the number of groups.
-     - Bench runs backtoback and short at two and five lanes (planned).
+     - Stated in the number of groups. ``B0 = max(T9 + 1, L + G + 9)``,
+       ``S = max(E + 2, Llast + G + 48)``, bits ready in cycle ``G + 48`` and
+       a window of ``1802 - G`` cycles, which at two lanes give ``L + 41``,
+       ``Llast + 80``, cycle 80 and 1,770 cycles.
+     - Bench runs backtoback and short at two lanes (pass). Five lanes is not
+       run.
    * - R18
      - The written reason why decision writes and the final traceback never
        meet is wrong in its figure. With ``chip_last`` on the last symbol's
        eighth chip in ``Llast``, taps in ``Llast + 1`` to ``Llast + 9`` and
-       chips one a cycle, ``B0 = Llast + 25``, the next eighth chip is in
-       ``Llast + 112`` and its first decision write in ``Llast + 137``. The
-       final traceback starts in ``Llast + 64``, 73 cycles before, not more
-       than 100. The property holds, because the final traceback issues its
-       last read in ``Llast + 94``.
+       chips one a cycle, ``B0 = Llast + G + 9`` (``Llast + 41``), the next
+       eighth chip is in ``Llast + G + 96`` (``Llast + 128``) and its first
+       decision write in ``Llast + 2G + 105`` (``Llast + 169``). The final
+       traceback starts in ``Llast + G + 48`` (``Llast + 80``), 89 cycles
+       before, not more than 100. The property holds, because the final
+       traceback issues its last read in ``Llast + G + 78`` (``Llast + 110``).
      - low
-     - Open. The figure is to be corrected. The RTL assertion stands.
-     - Bench run backtoback with the assertion (planned).
+     - The specification gives the corrected figure in ``G``. The RTL
+       assertion stands.
+     - Bench run backtoback (passes).
    * - R19
      - ``chip_ready`` is said to rise at the seventh edge after ``rst_n`` is
        released. The flag's synchronizer restarts at 0 with the core, so after
@@ -194,9 +212,11 @@ otherwise.
        the core leaves reset, the capture is taken again and ``chip_ready``
        rises one or two cycles later than after an even number.
      - low
-     - Open. The first capture after reset is to wait for the synchronizer to
-       settle, and the edge count is to be stated for both cases.
-     - Reset runs after odd and even numbers of updates (planned).
+     - The capture after a core reset is taken once the synchronizers' outputs
+       are valid, and changes are compared only from the cycle after, so the
+       seventh edge holds after either number of updates.
+     - Bench runs reset_core and reset_ring after odd and even numbers of
+       updates (pass).
    * - R20
      - The rule that an update reaching ``ring_upd`` 12 core cycles before a
        first tap applies to the packet fails when counted from the port.
@@ -204,29 +224,44 @@ otherwise.
        core cycles) later, and the capture is accepted up to about eight core
        cycles after that edge, about 14 in all.
      - low
-     - Open. The 12 cycles are to be counted from the ``clk_ring`` edge that
-       takes the update, which leaves about four cycles of margin.
-     - Bench run ring with ``ring_upd`` driven early in the ring period
-       (planned).
+     - The 12 cycles are counted from the ``clk_ring`` edge that takes the
+       update, which leaves about four cycles of margin.
+     - Bench runs ring and reset_core with updates taken 12 to 17 core cycles
+       before a first tap (pass).
    * - R21
      - ``rst_n`` clears the core's status asynchronously. With ``packets`` = 5
        in the holding register and a request open, a reset asserted within the
        setup window of the ``clk_ring`` edge that copies the register can give
        the ring 1 or 4, a value that the core never held.
      - low
-     - Open. The holding register and the request flag are to be kept stable
-       through ``rst_n`` while a request is open, or the copy is to be
-       discarded.
+     - Not fixed. The specification states that such a reset can leave one
+       mixed value in the ring, which the next handshake replaces.
      - Reset runs with a reset in each cycle of a status handshake (planned).
    * - R22
-     - With taps right after ``chip_last``, ``B0 = L + 25`` loads the start
-       state before the last cycle of the best-state search (cycle 26), before
-       the tentative decision is registered (cycle 27) and before the final
-       traceback starts from the best state (cycle 64 or later). If the phase
-       or the best state is read back from the survivor registers, the last
-       symbol's ``tent_data`` and decided bits come from the start state. The
-       specification does not say where they are taken from.
+     - With taps right after ``chip_last``, ``B0 = L + G + 9`` (``L + 41``)
+       loads the start state before the last cycle of the best-state search
+       (``10 + G``, 42), before the tentative decision is registered
+       (``11 + G``, 43) and before the final traceback starts from the best
+       state (``G + 48``, 80, or later). If the phase or the best state is read
+       back from the survivor registers, the last symbol's ``tent_data`` and
+       decided bits come from the start state. The specification did not say
+       where they are taken from.
      - medium
-     - Open. The best state and its phase are to be registered by the search
-       itself and held until the next symbol.
-     - Bench runs backtoback and short (planned).
+     - The best-state search and the tentative decision read the final
+       running-best values, not the survivor registers, and the search
+       registers the best state and its phase and holds them until the next
+       symbol.
+     - Bench runs backtoback and short (pass).
+   * - R23
+     - The plan's four lanes gave 230,658 cells in the flow's first synthesis,
+       against a size of about 110,000. Each lane holds about 44,700 cells,
+       about 500 for each of its 64 codewords.
+     - high
+     - ``LANES`` is set to 2, the value from 2 to 5 nearest 110,000, with
+       about 140,000 cells estimated and six SRAM macros (section Size). The
+       recursion is ``G + 12`` = 44 cycles, within ``64/LANES + 14`` = 46.
+       The locked sign-off limit ``bench_max_recursion_cycles`` of at most 30
+       was set for four lanes, so it is not met at 44 and stays on the
+       pending list with that reason.
+     - Bench run workload, figure ``recursion_cycles`` of 44 (passes). The
+       flow's synthesis at two lanes for the cell count (planned).

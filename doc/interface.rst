@@ -14,8 +14,8 @@ at the south edge. The ring runs on ``clk_ring`` and everything else on ``clk``,
 and the two clocks are asynchronous.
 
 The values carried by the data ports follow the cck_rsse specification, section
-Arithmetic. Cycle numbers in this document are for four lanes, the design's
-value.
+Arithmetic. Cycle numbers in this document are for two lanes, the design's
+value (cck_rsse specification, section Size).
 
 Cycles
 ------
@@ -266,12 +266,12 @@ Build phase
 The build phase begins in cycle ``T9 + 1``, where ``T9`` is the cycle of the
 ninth tap. The tail builder starts in cycle
 
-``B0 = max(T9 + 1, L + 25)``
+``B0 = max(T9 + 1, L + 41)``
 
 where ``L`` is the cycle of the eighth chip of the most recent symbol of any
 packet since ``rst_n``. The survivors take the packet's start state in cycle
 ``B0``. ``chip_ready`` is low from cycle ``T9 + 1`` and high again from cycle
-``B0 + 80``. With no symbol since ``rst_n``, or with ``L + 25`` at most
+``B0 + 80``. With no symbol since ``rst_n``, or with ``L + 41`` at most
 ``T9 + 1``, it is low for exactly 80 cycles.
 
 Symbol pacing
@@ -299,7 +299,7 @@ Tentative decisions
 ===================
 
 For every complete symbol ``n``, ``tent_valid`` is high for exactly one cycle,
-cycle ``L(n) + 28``. In that cycle ``tent_data[5:0]`` is the best state after
+cycle ``L(n) + 44``. In that cycle ``tent_data[5:0]`` is the best state after
 the symbol, which is the codeword that the best survivor took in it, and
 ``tent_data[7:6]`` is that survivor's absolute phase in quarter turns. The best
 state is defined in the cck_rsse specification, section Arithmetic,
@@ -333,19 +333,19 @@ A symbol is ready after its traceback.
    * - symbol
      - ``ready(n)``
    * - symbol ``n + 16`` of the same packet exists
-     - ``L(n + 16) + 64``
+     - ``L(n + 16) + 80``
    * - one of the last 16 symbols of a packet, ``k`` places below the last
        (``k`` = 0 for the last)
-     - ``S + 2k + 3``, with ``S = max(E + 2, Llast + 64)``
+     - ``S + 2k + 3``, with ``S = max(E + 2, Llast + 80)``
 
 ``E`` is the cycle of the transfer that ended the packet and ``Llast`` the
 eighth chip of its last complete symbol. ``S`` is the start of the packet's
 final traceback, which begins at the best state of the last complete symbol.
 
 A symbol is on time when ``R(n) = L(n) + 1850``. This holds for symbol ``n``
-whenever ``L(n + 16) - L(n)`` is at most 1,786, and for the last symbols of a
+whenever ``L(n + 16) - L(n)`` is at most 1,770, and for the last symbols of a
 packet whenever ``S + 2k + 3`` is at most ``L(n) + 1850``. Nominal 11 Mchip/s
-pacing leaves about 40 cycles for stalls. A symbol beyond these limits leaves
+pacing leaves about 24 cycles for stalls. A symbol beyond these limits leaves
 late, by the same formula, and sets the status bit ``late``. The order of
 symbols never changes. The release queue holds 32 symbols and never fills at
 the accepted pacing.

@@ -13,13 +13,17 @@ cleaned symbol with all 64 CCK codewords. It is one flat block in IHP SG13G2 wit
 a core clock ``clk`` of 150 MHz and a ring clock ``clk_ring`` of 25 MHz.
 
 Chips arrive at 11 Mchip/s, so a symbol of eight chips lasts 109.09 core cycles.
-Every 109 cycles the block takes one symbol, updates its 64 survivors within
-``64/LANES + 12`` cycles, gives a tentative decision to the front end's carrier
-tracker on the west edge, and releases the decided bits of an older symbol on the
-east edge exactly 1,850 cycles after that symbol's last chip.
+Every 109 cycles the block takes one symbol and streams its 64 survivors through
+two correlator lanes in 32 cycles. Counting the cycle of the symbol's last chip
+as cycle 0, the survivors are updated at the end of cycle 40 and the tentative
+decision reaches the front end's carrier tracker on the west edge in cycle 44.
+The decided bits of an older symbol leave on the east edge exactly 1,850 cycles
+after that symbol's last chip.
 
-``LANES`` is the sizing parameter, 4 in this design and legal from 2 to 5. All
-cycle numbers below are for four lanes unless a formula is given.
+``LANES`` is the sizing parameter, legal from 2 to 5 and set to 2 in this design
+by trial synthesis (section Size). Cycle numbers are given as formulas in the
+number of survivor groups ``G``, with the two-lane values (``G`` = 32) in
+parentheses.
 
 Arithmetic
 ==========
@@ -211,17 +215,17 @@ tap transfer apply to the whole packet.
 
 The port is always in one of four phases.
 
-=========  ===========================  ===================================
-phase      chip_ready                   a transfer
-=========  ===========================  ===================================
-idle       1                            tap: starts a packet as h0.
-                                        chip: accepted and discarded.
-taps       1                            tap: the next tap, and the ninth
-                                        starts the build. chip: discarded.
-build      0                            none.
-chips      1, except before a           chip: joins the symbol. tap: ends the
-           symbol's eighth chip (below) packet and starts the next as h0.
-=========  ===========================  ===================================
+=========  ============================  =====================================
+phase      chip_ready                    a transfer
+=========  ============================  =====================================
+idle       1                             tap: starts a packet as h0.
+                                         chip: accepted and discarded.
+taps       1                             tap: the next tap, and the ninth
+                                         starts the build. chip: discarded.
+build      0                             none.
+chips      1, except before a            chip: joins the symbol. tap: ends the
+           symbol's eighth chip (below)  packet and starts the next as h0.
+=========  ============================  =====================================
 
 ``chip_last`` on a chip of the chips phase ends the packet, and on a discarded
 chip it has no effect. If that chip completes a symbol, the
@@ -234,10 +238,10 @@ Build phase
 -----------
 
 The build phase begins in the cycle after the ninth tap transfer. The tail
-builder starts in cycle ``B0 = max(T9 + 1, L + G + 9)`` (``L + 25`` at four
-lanes), where ``T9`` is the cycle of the ninth tap transfer, ``L`` the cycle of
-the last chip of the most recent symbol of any packet and ``G`` the number of
-survivor groups (Pipeline and cycle budget). By then the lanes have read their
+builder starts in cycle ``B0 = max(T9 + 1, L + G + 9)`` (``L + 41``, and ``L + G + 10`` at five lanes), where
+``T9`` is the cycle of the ninth tap transfer, ``L`` the cycle of the last chip
+of the most recent symbol of any packet and ``G`` the number of survivor groups
+(Pipeline and cycle budget). By then the lanes have read their
 last tail and the survivors have been updated. At ``B0`` the survivor registers
 are set to the start state. The best-state search and the tentative decision of
 the previous symbol read the final running-best values, not the survivor
@@ -258,33 +262,35 @@ Pipeline and cycle budget
 
 Cycle 0 is the cycle in which a symbol's eighth chip transfers. The 64 survivors
 stream through the lanes in ``G = ceil(64/LANES)`` groups. Survivor ``s`` belongs
-to lane ``s mod LANES`` and group ``s div LANES``. A group with no valid survivor
-still takes its cycle, but its lanes are held still.
+to lane ``s mod LANES`` and group ``s div LANES``, so ``g`` runs from 0 to
+``G - 1`` (31). A group with no valid survivor still takes its cycle, but its
+lanes are held still.
 
-=========  ======================================================================
-cycle      step
-=========  ======================================================================
-g          tail read of group g issued to each lane's tail table (group 0 is
-           read ahead, before cycle 0)
-1          chip rounding, symbol broadcast to the lane heads
-2+g        tail rotated by the survivor phase and subtracted from the chips
-3+g        transform stage 1 (16 complex sums), tail products
-4+g        transform stage 2 (32 complex sums), sum of products
-5+g        transform stage 3 (64 complex sums), phase pick
-6+g        branch terms and candidate metrics into the lane output register
-7+g        compare across the lanes in two levels, lowest lane on a tie
-8+g        running compare-select
-8+G        survivors and decision word updated (cycle 24)
-8+G..10+G  best-state search, two comparator levels a cycle
-11+G       tentative decision registered at the west edge
-12+G       ``tent_valid`` high for one cycle with ``tent_data`` (cycle 28),
-           ``tent_data`` = {phase[1:0], state[5:0]} of the best state
-=========  ======================================================================
+==================  ================================================================
+cycle               step
+==================  ================================================================
+g                   tail read of group g issued to each lane's tail table (group 0
+                    is read ahead, before cycle 0)
+1                   chip rounding, symbol broadcast to the lane heads
+2+g                 tail rotated by the survivor phase and subtracted from the chips
+3+g                 transform stage 1 (16 complex sums), tail products
+4+g                 transform stage 2 (32 complex sums), sum of products
+5+g                 transform stage 3 (64 complex sums), phase pick
+6+g                 branch terms and candidate metrics into the lane output register
+7+g                 compare across the lanes, lowest lane on a tie (one level at
+                    two lanes, two at three or four)
+8+g                 running compare-select
+8+G (40)            survivors and decision word updated
+8+G..10+G (40..42)  best-state search, two comparator levels a cycle
+11+G (43)           tentative decision registered at the west edge
+12+G (44)           ``tent_valid`` high for one cycle with ``tent_data``,
+                    ``tent_data`` = {phase[1:0], state[5:0]} of the best state
+==================  ================================================================
 
 At five lanes the compare across the lanes takes three levels and one more
 cycle, and every later step moves by one. The recursion, from the last chip to
-the tentative decision at the port, is therefore ``G + 12`` cycles, and ``G + 13`` at five lanes (28 at four lanes,
-26 at five, 44 at two), within the required ``64/LANES + 14``.
+the tentative decision at the port, is therefore ``G + 12`` cycles (44), within
+the required ``64/LANES + 14`` (46). At five lanes it is ``G + 13``.
 
 The lane output register holds 64 candidates of 18 bits, each with its phase
 ``phi1`` and its phase step ``delta`` (22 bits a codeword). The lane forms
@@ -300,33 +306,37 @@ The decision word of a symbol is 512 bits, 8 bits a state: the predecessor in
 bits 5:0 and the phase step in bits 7:6. It is written as four 128-bit words of
 16 states each, word ``w`` holding states ``16w`` to ``16w+15``, at address
 ``4 (k mod 64) + w``, where ``k`` counts symbols since reset over all packets.
-Words 0 to 3 are written in cycles 25 to 28. At 5.5 Mb/s only word 0, which
-holds all four active states, is written, in cycle 25.
+Words 0 to 3 are written in cycles ``9 + G`` to ``12 + G`` (41 to 44). At
+5.5 Mb/s only word 0, which holds all four active states, is written, in cycle
+``9 + G`` (41).
 
 Traceback
 ---------
 
-When symbol ``n + 16`` of a packet has its best state (cycle 27), the traceback
-of symbol ``n`` starts from that state. Each step reads the entry of the current
-state at the current symbol, which gives the previous state and the step of the
-current symbol, and takes two cycles. Seventeen reads, from symbol ``n + 16``
-down to ``n``, give symbol ``n``'s codeword and step. The reads are issued in
-cycles ``G + 13`` to ``G + 45`` in steps of two (29 to 61 at four lanes), and the
-bits of symbol ``n`` are ready from cycle ``G + 48`` (64) of symbol ``n + 16``.
+When symbol ``n + 16`` of a packet has its best state (cycle ``11 + G``, 43),
+the traceback of symbol ``n`` starts from that state. Each step reads the entry
+of the current state at the current symbol, which gives the previous state and
+the step of the current symbol, and takes two cycles. Seventeen reads, from
+symbol ``n + 16`` down to ``n``, give symbol ``n``'s codeword and step. The
+reads are issued in cycles ``G + 13`` to ``G + 45`` in steps of two (45 to
+77), and the bits of symbol ``n`` are ready from cycle ``G + 48`` (80) of
+symbol ``n + 16``.
 
 When a packet ends, a final traceback starts from the best state of its last
 complete symbol and walks down to the oldest symbol of the packet not yet
 decided, deciding each symbol on its way. It starts in cycle
-``S = max(E + 2, Llast + G + 48)``, where ``E`` is the cycle of the transfer that
-ended the packet and ``Llast`` the last chip of its last complete symbol, so that
-it follows the ordinary traceback of that symbol. The symbol ``k`` below the last
-(0 for the last) is ready from cycle ``S + 2k + 3``.
+``S = max(E + 2, Llast + G + 48)`` (``Llast + 80``), where ``E`` is the cycle
+of the transfer that ended the packet and ``Llast`` the last chip of its last
+complete symbol, so that it follows the ordinary traceback of that symbol. The
+symbol ``k`` below the last (0 for the last) is ready from cycle ``S + 2k + 3``.
 
 Decision writes and traceback reads never meet on the memory port, because
 symbols are at least 104 cycles apart, an ordinary traceback ends ``G + 48``
-cycles after its start symbol, and the next packet's first decision word comes at
-least 137 cycles after the packet's last chip, after the last read of the final
-traceback (``Llast + G + 78`` at the earliest end). The RTL asserts this.
+cycles (80) after its start symbol, and the next packet's first decision word
+comes at least ``2G + 105`` cycles (169) after the packet's last chip. That is
+after the last read of the final traceback, which comes in ``Llast + G + 78``
+(``Llast + 110``) when the traceback starts at ``Llast + G + 48``. The RTL
+asserts this.
 
 Release
 -------
@@ -343,12 +353,11 @@ The pacing window
 -----------------
 
 A symbol leaves on time, at ``L(n) + 1850``, whenever the sixteen symbols after
-it arrive within ``1802 - G`` cycles (``L(n+16) - L(n)`` at most 1,786 at four
-lanes), or its packet
-ends early enough for the final traceback. Nominal 11 Mchip/s pacing takes
-1,745.5 cycles, which leaves 40 cycles for stalls. Beyond the window the symbol
-leaves as soon as it is ready, by the formula above, and the ring's status bit
-``late`` is set. The order of symbols never changes.
+it arrive within ``1802 - G`` cycles (``L(n+16) - L(n)`` at most 1,770), or its
+packet ends early enough for the final traceback. Nominal 11 Mchip/s pacing
+takes 1,745.5 cycles, which leaves 24 cycles for stalls. Beyond the window the
+symbol leaves as soon as it is ready, by the formula above, and the ring's
+status bit ``late`` is set. The order of symbols never changes.
 
 With symbols at least 104 cycles apart, at most 18 symbols wait for release at a
 time, so 32 entries suffice.
@@ -455,3 +464,27 @@ acs_bank       survivor registers, group sequencer, compare across lanes,
 best_state     best-state search, tentative decision output
 traceback      decision memory, traceback, release queue, decided-bit output
 =============  ================================================================
+
+Size
+====
+
+``LANES`` is chosen from trial synthesis. The figures below come from the flow's
+first synthesis, which ran at four lanes. Unit figures are rounded.
+
+=============  ============
+unit           cells
+=============  ============
+lane           44,700 each
+acs_bank       24,500
+tail_builder   7,800
+best_state     6,800
+traceback      4,900
+whole block    230,658
+=============  ============
+
+A lane holds about 500 cells for each of its 64 codewords, and the rest of the
+block comes to about 50,000 cells. ``LANES`` is set to the value from 2 to 5
+whose cell count comes nearest 110,000. Two lanes give about 140,000 cells
+(2 x 44,700 + 50,000) and every further lane adds about 44,700, so ``LANES``
+is 2. The block then holds six SRAM macros: two 64x64 macros for each lane's
+tail table and the two 256x64 decision macros.
