@@ -1,0 +1,11 @@
+THREADS ?= 8
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+EQCHECK ?= eqcheck
+
+synthesize = $(GATESYN) --run-record $(1).record.json tools/synth.tcl
+layout = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(1).log
+picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(1).log
+floorplan_check = $(OPENROAD) -threads $(THREADS) -no_splash -exit
