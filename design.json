@@ -60,6 +60,7 @@
       "+test=pacing",
       "+test=saturate",
       "+test=short",
+      "+test=margins",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",

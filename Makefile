@@ -1,0 +1,89 @@
+BUILD ?= build/flow
+DESIGN ?= design.json
+SDC ?= constraints/layout.sdc
+
+TOP := $(shell jq -r .top $(DESIGN))
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN))
+MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+include tools/tools.mk
+
+export THREADS TOP SDC BUILD
+
+.PHONY: all ci synth units floorplan place cts route eco pictures check-floorplan check-floorplan-case early clean
+.DELETE_ON_ERROR:
+
+all: units place pictures check-floorplan
+
+synth: $(BUILD)/synth/$(TOP).v
+units: $(BUILD)/units/cell_usage.txt
+floorplan: $(BUILD)/2_3_power.odb
+place: $(BUILD)/3_3_place.odb
+pictures: $(BUILD)/place.png
+
+# synthesis
+$(BUILD)/synth/$(TOP).v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(DESIGN)
+	mkdir -p $(@D)
+	SYNTH_OUT=$(@D) NETLIST=$@ MACROS="$(MACROS)" RTL_FILES="$(RTL_FILES)" SDC_DIR=/opt/signoff SYNTH_HIERARCHY="" \
+	  $(call synthesize,$(@D)/synth) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	grep FLOW-040 $(@D)/synth.log
+
+# the same synthesis with the units kept, for counts by unit only
+$(BUILD)/units/cell_usage.txt: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(DESIGN)
+	mkdir -p $(@D)
+	SYNTH_OUT=$(@D) NETLIST=$(@D)/$(TOP).v MACROS="$(MACROS)" RTL_FILES="$(RTL_FILES)" SDC_DIR=/opt/signoff SYNTH_HIERARCHY="-all" \
+	  $(call synthesize,$(@D)/synth) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	python3 scripts/unit_counts.py $(@D)/$(TOP).v $(TOP) > $(@D)/units.txt
+	cat $(@D)/units.txt
+
+# layout stages, each from the database of the one before
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(FLOW_COMMON)
+	NETLIST=$< $(call layout,$(basename $@)) flow/floorplan.tcl > /dev/null || (tail -30 $(basename $@).log; false)
+
+$(BUILD)/2_2_scan_replace.odb: $(BUILD)/2_1_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON)
+	INPUT_DB=$< $(call layout,$(basename $@)) flow/scan_replace.tcl > /dev/null || (tail -30 $(basename $@).log; false)
+
+$(BUILD)/2_3_power.odb: $(BUILD)/2_2_scan_replace.odb flow/power.tcl $(FLOW_COMMON)
+	INPUT_DB=$< $(call layout,$(basename $@)) flow/power.tcl > /dev/null || (tail -30 $(basename $@).log; false)
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_power.odb flow/global_place.tcl $(FLOW_COMMON)
+	INPUT_DB=$< $(call layout,$(basename $@)) flow/global_place.tcl > /dev/null || (tail -30 $(basename $@).log; false)
+
+$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+	INPUT_DB=$< $(call layout,$(basename $@)) flow/scan_stitch.tcl > /dev/null || (tail -30 $(basename $@).log; false)
+
+$(BUILD)/3_3_place.odb: $(BUILD)/3_2_scan_stitch.odb flow/place.tcl $(FLOW_COMMON)
+	INPUT_DB=$< $(call layout,$(basename $@)) flow/place.tcl > /dev/null || (tail -30 $(basename $@).log; false)
+
+# stages still to be written
+cts route eco:
+	@echo "make $@: the $@ stage is not written yet (flow/$@.tcl)" >&2
+	@false
+
+# layout pictures
+$(BUILD)/place.png: $(BUILD)/3_3_place.odb scripts/pictures.tcl
+	DEF=$(basename $<).def OUT=$(BUILD) $(call picture,$(BUILD)/pictures) scripts/pictures.tcl > /dev/null
+
+# floorplan and scan targets
+check-floorplan: $(BUILD)/3_3_place.odb
+	DEF=$(basename $<).def $(floorplan_check) scripts/check_floorplan.tcl
+
+# the check must fail on a pair whose lower macro is not mirrored
+check-floorplan-case: $(BUILD)/3_3_place.odb tests/cases/floorplan_unmirrored_macro.sed
+	sed -f tests/cases/floorplan_unmirrored_macro.sed $(basename $<).def > $(BUILD)/case_unmirrored.def
+	! DEF=$(BUILD)/case_unmirrored.def $(floorplan_check) scripts/check_floorplan.tcl > $(BUILD)/case_unmirrored.log
+	grep "^FAIL macro:lane0:orientation" $(BUILD)/case_unmirrored.log
+
+early: $(BUILD)/3_3_place.odb
+	signoff run signoff/$(TOP).toml --early $(basename $<).def
+
+# every landing: the flow as far as it is written, its checks, then sources and bench
+ci:
+	$(MAKE) all check-floorplan-case early
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)

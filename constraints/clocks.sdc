@@ -1,0 +1,11 @@
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
+
+set_clock_uncertainty -setup 0.2 [get_clocks {clk clk_ring}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk clk_ring}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

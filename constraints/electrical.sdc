@@ -1,0 +1,3 @@
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]

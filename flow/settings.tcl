@@ -1,0 +1,56 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tail_macro RM_IHPSG13_1P_64x64_c2_bm_bist
+set decision_macro RM_IHPSG13_1P_256x64_c2_bm_bist
+set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+# floorplan
+set core_utilization 0.56
+set die_aspect 1.6
+set core_margin 10.0
+# core width and height in um once the outline is frozen; while empty, they follow from the netlist's area
+set core_size {}
+# cell area at placement over the netlist's with scan flops, from the first placement: repair and ties
+set placement_growth 1.12
+set site CoreSite
+set west_column 160.0
+set middle_band 600.0
+set pair_channel 40.0
+set macro_halo 40.0
+set pin_keepout 4.0
+set macro_blocked_layers {Metal2 Metal3 Metal4}
+set tail_pattern {^gen_lane\\?\[([0-9]+)\\?\]\.u_lane\.u_tail_ram\.u_(low|high)$}
+set decision_pattern {^u_traceback\.u_decision_ram\.u_(low|high)$}
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# pins by edge
+set west_pins {chip_* tent_*}
+set east_pins {dec_*}
+set north_pins {ring_*}
+set south_pins {clk clk_ring rst_n rst_ring_n test_mode scan_en scan_in* scan_out*}
+
+# scan
+set scan_flops {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set clock_gate_cell sg13g2_slgcp_1
+set core_chains 16
+set ring_chain 16
+set chain_end_excluded {*first_stage*}
+
+# power grid
+set rail_width 0.44
+# Metal5 straps lie midway between rails: wider ones leave no room for the rails' stacked vias to TopMetal1
+set metal5_width 1.2
+set metal5_pitch 37.8
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+set macro_strap_width 1.8
+set macro_strap_pitch 10.0
+
+# placement
+set place_density 0.62
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set global_route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
