@@ -5,8 +5,8 @@ from pathlib import Path
 import numpy as np
 
 from cck import RATE_11, RATE_55, channel, factory_channel, quantize, random_data, transmit
-from estimator import TAPS, bit_errors, estimate_packet
-from timing import Port, Transfer, outputs
+from estimator import TAPS, TRACEBACK_DEPTH, bit_errors, estimate_packet
+from timing import QUEUE_ENTRIES, Port, Transfer, outputs
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 NOMINAL_GAPS = (14, 14, 13, 14, 13, 14, 13, 14)
@@ -234,10 +234,58 @@ def ring_traffic():
     return case
 
 
+def margins():
+    eleven = (RATE_11, 1, 5)
+    half = (RATE_55, 1, 5)
+    wide = (RATE_11, 0, 6)
+    case = Case("margins", 9, eleven)
+
+    def strong(config, echo):
+        amplitude = 1 << config[2]
+        taps = [complex(amplitude)]
+        for _ in range(1, TAPS):
+            taps.append(complex(case.generator.uniform(-echo, echo), case.generator.uniform(-echo, echo)) * amplitude)
+        return taps
+
+    # noise near the main path's power, whatever the echoes
+    def send(config, echo, count, noise, tap_offer):
+        taps = strong(config, echo)
+        power = sum(abs(tap) ** 2 for tap in taps)
+        snr_db = 10 * np.log10(power / (noise * (1 << config[2]) ** 2))
+        case.packet(config, taps, count, snr_db=snr_db, tap_offer=tap_offer)
+
+    def room(config):
+        return case.first_tap + RING_ROOM if config != case.held else case.port.cycle
+
+    # Long packets at low SNR. Small amplitudes leave metrics a few units apart, and strong echoes at
+    # large amplitudes give tails that saturate and distances on both sides of the clamp.
+    send((RATE_11, 0, 1), 1.5, 24, 0.8, 0)
+    send(half, 1.8, 14, 0.8, room(half))
+    send(wide, 0.5, 20, 0.3, room(wide))
+
+    # short packets of alternating rate, each started right after the last chip of the one before
+    settings = [((RATE_55, 0, 0), 1.5, 0.8), ((RATE_11, 0, 2), 1.2, 0.6), ((RATE_55, 1, 5), 1.8, 0.8),
+                ((RATE_11, 0, 6), 0.5, 0.3), ((RATE_55, 0, 1), 1.5, 0.6), ((RATE_11, 1, 5), 1.8, 0.8)]
+    counts = [2, 16, 3, 9, 5, 12, 4, 7, 16, 6, 2, 11]
+    for index, count in enumerate(counts):
+        config, echo, noise = settings[index % len(settings)]
+        send(config, echo, count, noise, room(config))
+
+    # every release queue entry is filled by a final traceback, other than as its oldest symbol
+    covered = set()
+    first = 0
+    for packet in case.port.packets:
+        count = len(packet.symbols)
+        covered.update((first + n) % QUEUE_ENTRIES for n in range(max(0, count - TRACEBACK_DEPTH) + 1, count))
+        first += count
+    assert covered == set(range(QUEUE_ENTRIES)), f"{case.name}: queue entries {sorted(set(range(QUEUE_ENTRIES)) - covered)} left out"
+    return case
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     print(f"{'case':14} {'cycles':>6} {'pkt':>3} {'sym':>4} {'late':>4} {'spread':>7} {'energy':>6}  bit errors")
-    for build in (workload, rate55, backtoback, pacing, saturate, short, reset_traffic, ring_traffic):
+    for build in (workload, rate55, backtoback, pacing, saturate, short, reset_traffic, ring_traffic, margins):
         print(build().finish())
     return 0
 

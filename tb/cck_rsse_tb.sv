@@ -7,6 +7,7 @@ module cck_rsse_tb;
   localparam int PACKET_LIMIT = 512;
   localparam int RING_WINDOW = 12;
   localparam int TENT_LATENCY = 44;
+  localparam int SEARCH_MIDDLE = 41;
   localparam int DECISION_OFFSET = 1850;
   localparam int QUIET_CYCLES = 64;
   localparam int STATUS_SETTLE = 100;
@@ -861,14 +862,13 @@ module cck_rsse_tb;
     ring_abort = 1'b0;
   endtask
 
-  // status bounds at an update edge in case cycle `cycle`: a packet counts from its end at the latest
-  // once its last symbol has left, and late once a late symbol has left
+  // status bounds at an update edge in case cycle `cycle`: a packet counts once the transfer that ends it
+  // is a handshake time old, and late once a late symbol has left as long ago
   task automatic check_status(input logic [7:0] status, input int cycle);
     int lowest;
     int highest;
     bit late_low;
     bit late_high;
-    int last_symbol;
     lowest = 0;
     highest = 0;
     late_low = 1'b0;
@@ -877,11 +877,10 @@ module cck_rsse_tb;
       if (packet_symbols[p] == 0 || packet_end[p] < 0) begin
         continue;
       end
-      last_symbol = packet_first_symbol[p] + packet_symbols[p] - 1;
       if (int'(accept_record[packet_end[p]]) < cycle) begin
         highest++;
       end
-      if (last_symbol < dec_count && int'(dec_record[last_symbol][47:16]) + STATUS_SETTLE <= cycle) begin
+      if (int'(accept_record[packet_end[p]]) + STATUS_SETTLE <= cycle) begin
         lowest++;
       end
     end
@@ -1064,25 +1063,12 @@ module cck_rsse_tb;
     end
   endtask
 
-  // stop with symbols in flight, before any write for the next packet
-  function automatic int stop_in_first_packet();
-    int symbol;
-    int stop;
-    if (packet_total == 0 || packet_symbols[0] == 0) begin
-      $display("BENCH FAIL: %s: case %s has no symbol in its first packet to interrupt", test_name, case_name);
-      $finish;
-    end
-    symbol = packet_symbols[0] > 3 ? 2 : packet_symbols[0] - 1;
-    stop = symbol_last_chip[symbol] + 20;
-    if (packet_total > 1 && stop > int'(accept_record[packet_first[1]]) - RING_WINDOW - LATE_LEAD - 10) begin
-      stop = int'(accept_record[packet_first[1]]) - RING_WINDOW - LATE_LEAD - 10;
-    end
-    return stop;
-  endfunction
-
-  // Core resets in mid-traffic after an odd and then an even number of ring updates. The restarted case
-  // starts on values other than the defaults, and its count begins at its first offer, so its first tap
-  // meets the first ready cycle. An idle core cannot tell that cycle from cycle 0.
+  // Core resets in mid-traffic after an odd and then an even number of ring updates (the status read
+  // between them gives the second). The restarted case starts on values other than the defaults, and its
+  // count begins at its first offer, so its first tap meets the first ready cycle. An idle core cannot
+  // tell that cycle from cycle 0. The first reset comes in the cycle after the ninth tap of the second
+  // packet, while the first packet's symbols wait for release, and the second in the middle cycle of a
+  // best-state search.
   task automatic run_reset_core();
     int stop;
     int start_cycle;
@@ -1095,7 +1081,10 @@ module cck_rsse_tb;
                      case_name));
     end
     load_case(RESET_CASE);
-    stop = stop_in_first_packet();
+    if (packet_total < 2 || packet_symbols[0] == 0) begin
+      fail($sformatf("case %s needs a second packet while the first one's symbols are in flight", case_name));
+    end
+    stop = int'(accept_record[packet_first[1] + 8]);
     start_from_reset(first_config());
     ring_lock();
     ring_write(restart_values);
@@ -1106,15 +1095,22 @@ module cck_rsse_tb;
       wait_cycles(2);
       load_case(RESTART_CASE);
       release_to_case(start_cycle);
-      fork
-        ring_follow(RING_LATE, 1'b0, round == 0);
-      join_none
       if (round == 0) begin
-        wait_case_cycle(stop_in_first_packet());
+        stop = symbol_last_chip[2] + SEARCH_MIDDLE - 1;
+        wait_case_cycle(STATUS_SETTLE);
+        read_and_check_status();
+        fork
+          ring_follow(RING_LATE, 1'b0, 1'b0);
+        join_none
+        wait_case_cycle(stop);
         stop_ring_follower();
         if (held_config != restart_values) begin
           fail("the ring was rewritten before the planned core reset");
         end
+      end else begin
+        fork
+          ring_follow(RING_LATE, 1'b0, 1'b0);
+        join_none
       end
     end
     wait_case_done();
@@ -1122,15 +1118,19 @@ module cck_rsse_tb;
     read_and_check_status();
   endtask
 
-  // ring resets in mid-packet after odd and even update counts, next packet on the defaults
+  // ring resets in mid-traffic after odd and even update counts and with the status handshake's
+  // acknowledge flag at 0 and at 1, next packet on the defaults
   task automatic run_reset_ring();
     int moment;
     logic [15:0] word;
     load_case(RESET_CASE);
-    if (packet_total < 2 || {2'b00, packet_config[1]} != RING_DEFAULT || packet_symbols[0] < 6) begin
-      fail($sformatf("case %s needs a packet of 6 symbols or more followed by one on the defaults", case_name));
+    if (packet_total < 2 || {2'b00, packet_config[1]} != RING_DEFAULT || packet_symbols[0] == 0
+        || packet_end[1] < 0) begin
+      fail($sformatf("case %s needs two packets that end, the second on the defaults", case_name));
     end
-    moment = symbol_last_chip[4] + 10;
+
+    // after the first packet's end, with two handshakes since the core reset and the acknowledge flag at 0
+    moment = int'(accept_record[packet_end[0]]) + STATUS_SETTLE;
     start_from_reset(first_config());
     fork
       ring_follow(RING_LATE, 1'b0, 1'b0);
@@ -1148,6 +1148,10 @@ module cck_rsse_tb;
       repeat (3) @(negedge clk_ring);
       ring_transfer(ring_model, word);
       ring_unlock();
+
+      // the core's status returns to the cleared ring copy
+      wait_case_cycle(cycle_at($realtime) + STATUS_SETTLE);
+      read_and_check_status();
       if (round == 0) begin
         wait_case_cycle(int'(tent_record[tent_count - 1][47:16]) + 1);
         stop_ring_follower();
@@ -1157,6 +1161,10 @@ module cck_rsse_tb;
         fork
           ring_follow(RING_LATE, 1'b0, 1'b0);
         join_none
+
+        // after the last packet has ended, so the status is not zero and the third handshake since the
+        // core reset has left the acknowledge flag at 1
+        moment = int'(accept_record[transfer_count - 1]) + STATUS_SETTLE;
       end
     end
     wait_case_done();
@@ -1165,14 +1173,19 @@ module cck_rsse_tb;
   endtask
 
   // The ring reset may still be crossing when the core leaves reset, so the case starts in whichever
-  // cycle chip_ready first rises.
+  // cycle chip_ready first rises. The specification bounds that cycle only from below.
   task automatic run_reset_both();
     int stop;
     load_case(RESET_CASE);
     if (first_config() != RING_DEFAULT) begin
       fail($sformatf("case %s must start on the ring defaults for a restart after a ring reset", case_name));
     end
-    stop = stop_in_first_packet();
+    if (packet_symbols[0] < 3) begin
+      fail($sformatf("case %s needs three symbols in its first packet", case_name));
+    end
+
+    // both resets in the first cycle of a best-state search
+    stop = symbol_last_chip[2] + SEARCH_MIDDLE - 2;
     start_from_reset(first_config());
     fork
       ring_follow(RING_LATE, 1'b0, 1'b0);
@@ -1295,6 +1308,7 @@ module cck_rsse_tb;
       "pacing": run_plain_case("pacing", 1'b0, 1'b0);
       "saturate": run_plain_case("saturate", 1'b0, 1'b0);
       "short": run_plain_case("short", 1'b0, 1'b0);
+      "margins": run_plain_case("margins", 1'b0, 1'b0);
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
