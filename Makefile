@@ -80,10 +80,7 @@ check-floorplan-case: $(BUILD)/3_3_place.odb tests/cases/floorplan_unmirrored_ma
 early: $(BUILD)/3_3_place.odb
 	signoff run signoff/$(TOP).toml --early $(basename $<).def
 
-# every landing: the flow as far as it is written, its checks, then sources and bench
-ci:
-	$(MAKE) all check-floorplan-case early
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+include ci.mk
 
 clean:
 	rm -rf $(BUILD)
