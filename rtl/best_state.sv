@@ -194,6 +194,6 @@ module best_state (
     end
   end
 
-  modulo_bound: assert property (@(posedge clk) best_valid |-> within_bound(state_valid, state_metric, best_index));
+  modulo_bound: assert property (@(posedge clk) disable iff (!reset_n) best_valid |-> within_bound(state_valid, state_metric, best_index));
 
 endmodule

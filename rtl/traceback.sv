@@ -286,7 +286,7 @@ module traceback #(
   );
 
   // symbols are at least 104 cycles apart, so writes and traceback reads never share a cycle
-  assert property (@(posedge clk) !(write_now && issue));
+  assert property (@(posedge clk) disable iff (!reset_n) !(write_now && issue));
 
   // release queue
   for (genvar e = 0; e < 32; e++) begin : gen_entry
@@ -345,7 +345,7 @@ module traceback #(
     assign entry_delta[e] = delta;
   end
 
-  assert property (@(posedge clk) !(allocate && (tail_pointer - head_pointer) == 6'd32));
+  assert property (@(posedge clk) disable iff (!reset_n) !(allocate && (tail_pointer - head_pointer) == 6'd32));
 
   // release in order at the due cycle, or as soon as ready after it
   assign head_slot = head_pointer[4:0];
