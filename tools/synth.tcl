@@ -35,4 +35,5 @@ report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
 report_estimate > $out/estimate.txt
 write_register_record $out/registers.tsv
+write_hints $out/hints
 write_netlist $::env(NETLIST)
