@@ -26,5 +26,27 @@ macros where the pair channels open to the east. Those mouths carry the tail
 read data of each pair and the decision words to and from the middle band.
 The clock tree and routing are the next stages.
 
+Lane to bank wires
+------------------
+
+``scripts/lane_wires.tcl`` measures the half-perimeter of every net that joins a
+lane's cells to the bank's cells in the placed DEF. Nets that pass through a
+repair buffer on the way are not counted, since the buffer belongs to neither
+unit.
+
+==========================  ========
+figure                      value
+==========================  ========
+nets                        1,093
+mean                        124.4 um
+median                      68.6 um
+90th percentile             263.1 um
+longest                     4,574.5 um
+==========================  ========
+
+The longest ones are the lanes' shared controls, which fan out over the whole
+bank. The candidate wires themselves stay short because each lane is placed over
+the codeword columns it feeds.
+
 A first stitching of the scan chains ordered the flops wrongly and raised the
 estimate to 55% of the die overflowing; the figures above are after the fix.

@@ -1,0 +1,62 @@
+include tools/sim.mk
+
+SIM = $(BUILD)/sim
+SCAN_STAGE ?= 3_3_place
+SCAN_CHAINS = 17
+SIM_SEED ?= 1
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SHIFT_MODELS = $(SIM)/cells.v tb/clock_gate_model.v $(SRAM_MODELS)
+
+.PHONY: scan-shift scan-shift-case x-check x-check-case
+
+# gate-level netlist of a layout stage
+$(SIM)/$(SCAN_STAGE).v: $(BUILD)/$(SCAN_STAGE).odb scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	INPUT_DB=$< NETLIST=$@ $(call layout,$(basename $@)) scripts/write_netlist.tcl > /dev/null || (tail -20 $(basename $@).log; false)
+
+# chain lengths, traced from each scan_out back to its scan_in
+$(SIM)/scan_chains.svh: $(SIM)/$(SCAN_STAGE).v scripts/scan_chains.py
+	python3 scripts/scan_chains.py $< $(SCAN_CHAINS) > $@ 2> $(SIM)/scan_chains.txt || (cat $(SIM)/scan_chains.txt; false)
+
+$(SIM)/cells.v: $(CELL_LIBERTY)
+	mkdir -p $(@D)
+	$(call cell_models,$<,$@)
+
+# scan shift through every chain
+$(SIM)/scan_shift/scan_shift_tb: $(SIM)/$(SCAN_STAGE).v $(SIM)/scan_chains.svh tb/scan_shift_tb.sv $(SHIFT_MODELS)
+	$(call gate_sim,$(@D),scan_shift_tb,$(SIM)) tb/scan_shift_tb.sv $< $(SHIFT_MODELS) > $(@D)_compile.log 2>&1 || (tail -20 $(@D)_compile.log; false)
+
+scan-shift: $(SIM)/scan_shift/scan_shift_tb
+	$(call gate_run,$<,$(SIM_SEED)) > $(SIM)/scan_shift.log 2>&1; status=$$?; cat $(SIM)/scan_shift.log; test $$status -eq 0
+	grep -q "^scan shift: all $(SCAN_CHAINS) chains passed" $(SIM)/scan_shift.log
+
+# the shift must fail on chain 5 alone when its input is crossed with chain 6's
+$(SIM)/scan_case.v: $(SIM)/$(SCAN_STAGE).v tests/cases/scan_chain_crossed.sed
+	sed -f tests/cases/scan_chain_crossed.sed $< > $@
+	! cmp -s $< $@
+
+$(SIM)/scan_case/scan_shift_tb: $(SIM)/scan_case.v $(SIM)/scan_chains.svh tb/scan_shift_tb.sv $(SHIFT_MODELS)
+	$(call gate_sim,$(@D),scan_shift_tb,$(SIM)) tb/scan_shift_tb.sv $< $(SHIFT_MODELS) > $(@D)_compile.log 2>&1 || (tail -20 $(@D)_compile.log; false)
+
+scan-shift-case: $(SIM)/scan_case/scan_shift_tb
+	! $(call gate_run,$<,$(SIM_SEED)) > $(SIM)/scan_shift_case.log 2>&1
+	grep "^FAIL chain 5:" $(SIM)/scan_shift_case.log
+	test "$$(grep -c '^PASS chain' $(SIM)/scan_shift_case.log)" -eq $$(($(SCAN_CHAINS) - 1))
+
+# control outputs after both resets at their minimum length, from an unknown state
+X_CHECK_SOURCES = $(RTL_FILES) $(SRAM_MODELS) tb/reset_x_tb.sv
+
+x-check: $(X_CHECK_SOURCES)
+	mkdir -p $(SIM)
+	$(call rtl_sim,reset_x_tb,$(SIM_SEED),$(CELL_MODELS)) $(X_CHECK_SOURCES) > $(SIM)/x_check.log 2>&1; status=$$?; cat $(SIM)/x_check.log; test $$status -eq 0
+	grep -q "^x-check PASS" $(SIM)/x_check.log
+
+# the check must fail when the core reset is never asserted
+x-check-case: $(X_CHECK_SOURCES)
+	mkdir -p $(SIM)
+	! $(call rtl_sim,reset_x_tb,$(SIM_SEED),$(CELL_MODELS)) $(X_CHECK_SOURCES) +core_reset_cycles=0 > $(SIM)/x_check_case.log 2>&1
+	grep "x-check: tent_valid is x" $(SIM)/x_check_case.log
+	grep "x-check FAIL" $(SIM)/x_check_case.log
