@@ -1,6 +1,7 @@
 BUILD ?= build/flow
 DESIGN ?= design.json
 SDC ?= constraints/layout.sdc
+KLAYOUT ?= klayout
 
 TOP := $(shell jq -r .top $(DESIGN))
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN))
@@ -11,15 +12,17 @@ include tools/tools.mk
 
 export THREADS TOP SDC BUILD
 
-.PHONY: all ci synth units floorplan place cts route eco pictures check-floorplan check-floorplan-case early clean
+.PHONY: all ci synth units floorplan place cts route eco pictures check-floorplan check-floorplan-case early equivalence equivalence-case clean
 .DELETE_ON_ERROR:
 
-all: units place pictures check-floorplan
+all: units route pictures check-floorplan
 
 synth: $(BUILD)/synth/$(TOP).v
 units: $(BUILD)/units/cell_usage.txt
 floorplan: $(BUILD)/2_3_power.odb
 place: $(BUILD)/3_3_place.odb
+cts: $(BUILD)/4_1_cts.odb
+route: $(BUILD)/final/$(TOP).gds
 pictures: $(BUILD)/place.png
 
 # synthesis
@@ -58,8 +61,23 @@ $(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl
 $(BUILD)/3_3_place.odb: $(BUILD)/3_2_scan_stitch.odb flow/place.tcl $(FLOW_COMMON)
 	INPUT_DB=$< $(call layout,$(basename $@)) flow/place.tcl > /dev/null || (tail -30 $(basename $@).log; false)
 
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb flow/cts.tcl $(FLOW_COMMON)
+	INPUT_DB=$< $(call layout,$(basename $@)) flow/cts.tcl > /dev/null || (tail -30 $(basename $@).log; false)
+	DEF=$(basename $@).def REPORT=$(BUILD)/reports/port_clock.txt $(call picture,$(BUILD)/clock_report) scripts/port_clock.tcl > /dev/null
+	cat $(BUILD)/reports/port_clock.txt
+
+$(BUILD)/5_2_route.odb: $(BUILD)/4_1_cts.odb flow/route.tcl $(FLOW_COMMON)
+	INPUT_DB=$< $(call layout,$(BUILD)/5_route) flow/route.tcl > /dev/null || (tail -30 $(BUILD)/5_route.log; false)
+
+$(BUILD)/final/$(TOP).def: $(BUILD)/5_2_route.odb
+	test -s $@
+
+# the routed design with the kit's cell layouts
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def scripts/def_to_gds.py
+	$(KLAYOUT) -zz -rd def_path=$< -rd gds_path=$@ -r scripts/def_to_gds.py
+
 # stages still to be written
-cts route eco:
+eco:
 	@echo "make $@: the $@ stage is not written yet (flow/$@.tcl)" >&2
 	@false
 
@@ -80,7 +98,30 @@ check-floorplan-case: $(BUILD)/3_3_place.odb tests/cases/floorplan_unmirrored_ma
 early: $(BUILD)/3_3_place.odb
 	signoff run signoff/$(TOP).toml --early $(basename $<).def
 
+# equivalence of the last layout's netlist to the source, in functional mode
+LAST_DB := $(BUILD)/5_2_route.odb
+LAST_NETLIST := $(basename $(LAST_DB)).v
+EQUIVALENCE := HINTS=$(BUILD)/synth/hints TOP=$(TOP) RTL_FILES="$(RTL_FILES)" MACROS="$(MACROS)" \
+  CLOCKS="$(shell jq -r '.clocks[].port' $(DESIGN))" CONSTANTS="scan_en=0 test_mode=0" SCAN_OUTPUTS=scan_out BUDGET_S=300
+
+$(LAST_NETLIST): $(LAST_DB) scripts/write_netlist.tcl
+	INPUT_DB=$< NETLIST=$@ $(call layout,$(BUILD)/netlist) scripts/write_netlist.tcl > /dev/null || (tail -30 $(BUILD)/netlist.log; false)
+
+equivalence: $(LAST_NETLIST)
+	NETLIST=$< RUN_DIR=$(BUILD)/equivalence $(EQUIVALENCE) $(equivalence)
+
+# The check must not pass a netlist with one gate changed, and must name that gate. A real fault can
+# end as no answer within the budget rather than as a difference, so both count, but a refused input does not.
+equivalence-case: $(LAST_NETLIST) tests/cases/equivalence_changed_gate.sed
+	sed -f tests/cases/equivalence_changed_gate.sed $< > $(BUILD)/case_changed_gate.v
+	diff $< $(BUILD)/case_changed_gate.v | sed -n 's/^> *[^ ]* \([^ ]*\) .*/\1/p' > $(BUILD)/case_changed_gate.txt
+	test "$$(wc -l < $(BUILD)/case_changed_gate.txt)" -eq 1
+	status=0; NETLIST=$(BUILD)/case_changed_gate.v RUN_DIR=$(BUILD)/equivalence_case $(EQUIVALENCE) $(equivalence) \
+	  > $(BUILD)/case_changed_gate.log 2>&1 || status=$$?; cat $(BUILD)/case_changed_gate.log; test $$status -eq 1 -o $$status -eq 2
+	grep -Fx "equivalence: suspect instance $$(cat $(BUILD)/case_changed_gate.txt)" $(BUILD)/case_changed_gate.log
+
 include ci.mk
+include scripts/sim.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -3,7 +3,7 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: ci model-test cases-current function slack slack-case
 
 # every landing: model, sources and bench, then the flow as far as it is written
-ci: model-test cases-current function all check-floorplan-case slack slack-case early
+ci: model-test cases-current function x-check x-check-case all check-floorplan-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case early
 
 model-test:
 	python3 model/test_model.py
@@ -14,11 +14,21 @@ cases-current:
 	test -z "$$(git status --porcelain -- tests/cases)" || (git status --short -- tests/cases; false)
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,goals --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/function
 
-slack: $(BUILD)/3_3_place.odb
-	python3 scripts/check_slack.py $(BUILD)/reports/place_timing.txt signoff/pending placed_setup_slack
+# routed setup and hold in both modes and the router's violations
+slack: $(BUILD)/final/$(TOP).def
+	python3 scripts/check_slack.py $(BUILD)/reports/route_timing_func.txt signoff/pending routed_slack_func
+	python3 scripts/check_slack.py $(BUILD)/reports/route_timing_shift.txt signoff/pending routed_slack_shift
+	test -f $(BUILD)/reports/route_drc.rpt
+	violations=$$(grep -c "violation type" $(BUILD)/reports/route_drc.rpt); echo "router violations $$violations"; \
+	  test $$violations -eq 0 || grep -q "^router_drc " signoff/pending
 
 # the slack check must fail on a negative slack that nothing lists
 slack-case:
-	! python3 scripts/check_slack.py tests/cases/slack_negative.rpt /dev/null placed_setup_slack
+	! python3 scripts/check_slack.py tests/cases/slack_negative.rpt /dev/null routed_slack_func
+
+# outside CI: every stage from the sources, the whole sign-off run and the project's own checks
+.PHONY: signoff
+signoff: all slack scan-shift x-check equivalence
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/full

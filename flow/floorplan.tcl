@@ -104,6 +104,13 @@ proc place_pair {pair band_y band_height} {
   set x [snap [expr {$core_x + $west_column}] $site_width]
   place_macro -macro_name [$low getName] -location [list $x $low_y] -orientation MX
   place_macro -macro_name [$high getName] -location [list $x $high_y] -orientation R0
+
+  # The channel's nets can leave only at its ends, since Metal2 to Metal4 are blocked over the macros.
+  # A soft blockage keeps other logic out of it, so that the ends carry the macros' own nets alone.
+  set width [expr {[[$low getMaster] getWidth] / double($dbu)}]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($x * $dbu)}] [expr {round(($low_y + $height) * $dbu)}] \
+    [expr {round(($x + $width) * $dbu)}] [expr {round($high_y * $dbu)}]]
+  $blockage setSoft
 }
 
 foreach lane $lanes {

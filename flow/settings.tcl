@@ -16,7 +16,7 @@ set placement_growth 1.12
 set site CoreSite
 set west_column 160.0
 set middle_band 600.0
-set pair_channel 40.0
+set pair_channel 64.0
 set macro_halo 40.0
 set pin_keepout 4.0
 set macro_blocked_layers {Metal2 Metal3 Metal4}
@@ -54,3 +54,24 @@ set macro_strap_pitch 10.0
 set place_density 0.62
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set global_route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# clock tree
+set cts_cluster_size 8
+set cts_buffer_distance 300.0
+set cts_max_skew 0.25
+# The SRAMs are clocked this much ahead of their read-capture registers, from ungated nets this near.
+# Their own buffer and its wire take back about 0.3 ns of the advance.
+set sram_clock_advance 0.6
+set sram_clock_reach 1000.0
+set sram_clock_buffer sg13g2_buf_8
+# setup margin at the tree for the wires to come
+set cts_setup_margin 0.1
+set hold_margin 0.08
+set sram_hold_margin 0.1
+
+# routing
+set route_setup_margin 0.05
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set mode_constraints {func constraints/func.sdc shift constraints/shift.sdc}

@@ -24,9 +24,14 @@ with open(pending_path) as pending:
 
 worst = figures["worst slack max"]
 total = figures["tns max"]
-if worst < 0 and not listed:
-    print(f"FAIL {key}: setup slack {worst:.3f} ns, TNS {total:.3f} ns, not listed in {pending_path}")
+hold = figures.get("worst slack min")
+failing = worst < 0 or (hold is not None and hold < 0)
+summary = f"setup slack {worst:.3f} ns, TNS {total:.3f} ns"
+if hold is not None:
+    summary += f", hold slack {hold:.3f} ns"
+if failing and not listed:
+    print(f"FAIL {key}: {summary}, not listed in {pending_path}")
     sys.exit(1)
 
-state = "listed as pending" if worst < 0 else "met"
-print(f"PASS {key}: setup slack {worst:.3f} ns, TNS {total:.3f} ns, {state}")
+state = "listed as pending" if failing else "met"
+print(f"PASS {key}: {summary}, {state}")

@@ -2,10 +2,13 @@ include = "signoff/cck_rsse.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/cck_rsse.v"
-def = "build/flow/final/cck_rsse.def"
-gds = "build/flow/final/cck_rsse.gds"
+synth = "$build/synth/cck_rsse.v"
+def = "$build/final/cck_rsse.def"
+gds = "$build/final/cck_rsse.gds"
 
 # the flow and sign-off read the same technology LEF, the kit's, which has the TopMetal1 via rule
 [platform]
@@ -39,3 +42,29 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# the extra rules run on one core for over an hour on this die; a release of this size leaves them out too
+[decks]
+extra_rules = false
+
+# crossings between the ring and the core
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ring_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through a two-stage reset synchronizer on their own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.update_toggle", "u_config_ring.ring_alive", "u_config_ring.request", "u_config_ring.acknowledge"]
+reason = "the update flag and the ring's reset state cross to the core, the status request to the ring and its acknowledge back, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.held"]
+reason = "the held ring values are captured into the shadow register only on a change of the synchronized update flag or ring reset, and accepted after three stable cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.status_hold"]
+reason = "the status holding register stays unchanged while a request is open, and the ring copies it only on a change of the synchronized request"

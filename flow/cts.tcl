@@ -1,0 +1,125 @@
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+
+# The SRAMs leave the tree while it is built. Balanced as sinks, they would be clocked after their
+# read-capture registers, and the path from the read data would miss setup.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend srams $inst
+  [$inst findITerm A_CLK] disconnect
+}
+
+# clock tree from the clk port on the south edge, leaves within the fanout limit
+clock_tree_synthesis -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none
+
+# the registers behind a macro's read data, through buffers
+proc capture_registers {macro} {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 6} {incr depth} {
+      set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {[[[lindex $loads 0] getMTerm] getName] eq "D"} {
+        lappend registers $inst
+        break
+      }
+      set net [[lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
+    }
+  }
+  return $registers
+}
+
+# clock arrival at a pin at the slow corner, midway between early and late
+proc clock_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin_name]
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} { return "" }
+  expr {($early + $late) / 2}
+}
+
+estimate_parasitics -placement
+
+# nets of the clk tree that no clock gate lies behind, and that can take one more load
+set ungated {}
+foreach net [$block getNets] {
+  if {![string match clknet_*_clk [$net getName]]} continue
+  if {[llength [$net getITerms]] >= $cts_cluster_size} continue
+  set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $driver] != 1} continue
+  lappend ungated $net [lindex $driver 0]
+}
+
+# Each SRAM hangs, through a buffer of its own, on the ungated net near its clock pin whose arrival
+# lies closest to the advance ahead of its read-capture registers.
+foreach macro $srams {
+  set registers [capture_registers $macro]
+  set arrivals [lmap register $registers {clock_arrival [get_full_name [get_pins -of_objects [get_cells [$register getName]] -filter "name == CLK"]]}]
+  set arrivals [lsearch -all -inline -not -exact $arrivals ""]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_clock_advance}]
+  set pin [[$macro findITerm A_CLK] getBBox]
+  set best ""
+  set best_cost 1e9
+  foreach {net driver} $ungated {
+    set box [$driver getBBox]
+    set distance [expr {(abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])) / 1000.0}]
+    if {$distance > $sram_clock_reach} continue
+    set arrival [clock_arrival [get_full_name [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == output"]]]
+    if {$arrival eq ""} continue
+    if {abs($arrival - $target) < $best_cost} {
+      set best_cost [expr {abs($arrival - $target)}]
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} { error "cts: no ungated clock net within $sram_clock_reach um of [$macro getName]" }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"]
+  set net [odb::dbNet_create $block "[$buffer getName]_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $net
+  [$macro findITerm A_CLK] connect $net
+  $buffer setLocation [$pin xCenter] [expr {[$macro getOrient] eq "MX" ? [$pin yMax] + 2000 : [$pin yMin] - 6000}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$macro getName] on [$best getName] at [format %.3f $best_arrival] ns, its read-capture registers at [format %.3f [expr {$target + $sram_clock_advance}]] ns"
+}
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# setup, then hold at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+
+# An SRAM wants more hold margin than a register: a larger hold uncertainty on the macros' clock
+# pins adds it for the paths into them alone during the repair, and goes back to the clock's after it.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $tail_macro || ref_name == $decision_macro"] -filter "name == A_CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $sram_clock_pins
+repair_timing -hold -hold_margin $hold_margin
+set_clock_uncertainty -hold 0.05 $sram_clock_pins
+
+detailed_placement
+check_placement -verbose
+
+save_stage 4_1_cts
+
+# timing after the tree
+set reports $::env(BUILD)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_worst_slack -max > $reports/cts_timing.txt
+report_tns >> $reports/cts_timing.txt
+report_worst_slack -min >> $reports/cts_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/cts_timing.txt
+report_clock_skew >> $reports/cts_timing.txt
+report_clock_latency >> $reports/cts_timing.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $reports/cts_timing.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/cts_timing.txt
+report_design_area > $reports/cts_area.txt
