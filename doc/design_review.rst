@@ -110,18 +110,20 @@ count matters.
      - medium
      - In test mode each reset synchronizer passes its reset port straight
        through.
-     - Scan shift simulation through every chain on the final netlist
-       (planned).
+     - Scan shift simulation through all 17 chains of the routed netlist, in
+       test mode (passes, commit 1fbc2ce).
    * - R10
      - With the tail macros at the west and the decision macros at the east end
        of the middle band, lanes and bank columns overlapped over only 58% of
        their span.
      - high
      - All macros, six at two lanes, in one macro column on the west side,
-       lanes and bank columns sharing the rest of the width. Not yet in the
-       specification.
-     - Layout run, first placement with lane-to-bank wire length and
-       congestion (planned).
+       lanes and bank columns sharing the rest of the width (section
+       Floorplan).
+     - First placement at two lanes: lane-to-bank nets with a median of
+       68.6 um, crowded gcell edges only at the pair channels' mouths, later
+       cut from 826 to 403 by wider channels under soft blockages
+       (run record *Placement at two lanes*).
    * - R11
      - Three 18-bit compare levels in one cycle need about 7.1 ns at the slow
        corner against 6.67 ns.
@@ -130,23 +132,27 @@ count matters.
        ``10 + G`` (40 to 42) and ``tent_valid`` is at the port in cycle
        ``12 + G`` (44). Five lanes add a third level across the lanes and one
        cycle.
-     - Layout run, routed timing at the slow corner (planned). Bench run
-       workload, figure ``recursion_cycles`` of 44 (passes).
+     - Sign-off timing on the routed design at the slow corner: the only two
+       setup misses, of 21 ps and 17 ps, end at a lane's metric register and at
+       a decision macro's pins, none in the best-state search (run record *First whole sign-off run*). Bench
+       run workload, figure ``recursion_cycles`` of 44 (passes).
    * - R12
      - A middle band 370 um tall holds about 0.65 mm2 of bank cells in
        0.69 mm2, 94% dense.
      - medium
-     - Middle band about 600 um and lane bands about 290 um tall. Not yet in
-       the specification.
-     - Layout run, density and utilization by region (planned).
+     - At two lanes the bank and lanes are placed by timing east of the macro
+       column at 55% overall (section Floorplan).
+     - First placement at two lanes: standard-cell density 50 to 61% in every
+       region east of the column (run record *Placement at two lanes*).
    * - R13
      - With 10% of flops ungated, idle clock power is already 43% of full load,
        because gated lane flops still clock 16 of every 109 cycles.
      - medium
      - At most about 2% of flops ungated, with a coarse gate per unit high in
-       the tree. Not yet in the specification.
-     - Layout run, gate-level power at idle, 5.5 Mb/s and full load, and the
-       gated-flop count (planned).
+       the tree (section Clock tree).
+     - Placement: 99.8% of flops behind a clock gate (passes). Gate-level
+       power at idle, 5.5 Mb/s and full load (planned; the sign-off run gives
+       62.6 mW on the workload only).
    * - R14
      - A packet cut short, without ``chip_last`` or with ``chip_last`` on an
        incomplete symbol, left ``chip_ready`` low until reset, because the
@@ -264,4 +270,4 @@ count matters.
        was set for four lanes, so it is not met at 44 and stays on the
        pending list with that reason.
      - Bench run workload, figure ``recursion_cycles`` of 44 (passes). The
-       flow's synthesis at two lanes for the cell count (planned).
+       flow's synthesis at two lanes, 128,819 cells (commit 1fbc2ce).

@@ -488,3 +488,52 @@ whose cell count comes nearest 110,000. Two lanes give about 140,000 cells
 (2 x 44,700 + 50,000) and every further lane adds about 44,700, so ``LANES``
 is 2. The block then holds six SRAM macros: two 64x64 macros for each lane's
 tail table and the two 256x64 decision macros.
+
+The RTL at two lanes synthesizes to 128,819 cells with 16,745 registers and
+1.896 mm2 of standard cells (the flow's synthesis of commit 1fbc2ce).
+
+Floorplan
+=========
+
+The die is a rectangle 1.6 times as wide as it is tall, sized for 56%
+utilization, counted as standard cells and macros over the core. With 2.35 mm2
+of placed cells, scan flops and port buffers included, and 0.388 mm2 of macros,
+the core is 2,826.24 x 1,753.92 um inside a 10 um margin, and the die is
+2,846.72 x 1,777.70 um (5,060,626 um2).
+
+=====================  ======================================================
+region                 content
+=====================  ======================================================
+macro column           x from 170 um, the six macros as three facing pairs:
+                       lane 0's tail table at the bottom, the decision pair in
+                       the middle, lane 1's tail table at the top. The lower
+                       macro of each pair is mirrored so that both face a
+                       64 um channel, with a 40 um halo round each macro
+channels               a soft blockage keeps other logic out, so the read
+                       wires leave the channel at its ends without crowding
+east of the column     lanes, bank, best-state search and traceback, placed
+                       by timing, each lane above or below the bank columns
+                       it feeds
+=====================  ======================================================
+
+Pins: ``chip_`` and ``tent_`` on the west edge, ``dec_`` on the east edge,
+``ring_`` on the north edge, clocks, resets, ``test_mode`` and ``scan_`` on the
+south edge. Signals route on Metal1 to Metal5. The grid has Metal5 horizontal
+and TopMetal1 vertical straps, Metal5 straps across each macro's Metal4 supply
+pins, and the block's supply pins on TopMetal1. TopMetal2 is left to the chip.
+
+Clock tree
+==========
+
+The ``clk`` tree enters at the middle of the south edge, with at most eight
+loads on any buffer and a skew bound of 0.25 ns. Each unit has a coarse clock
+gate and finer gates under it for each register group. At the slow corner the
+tree has 5,364 buffers in 28 levels and an insertion delay of 2.85 to 3.01 ns,
+and the 80 port registers on ``clk`` sit within 69 ps of the mean arrival.
+
+The SRAM clock pins are kept off the tree while it is built, and each SRAM is
+then clocked from the ungated ``clk`` net whose arrival is nearest 0.6 ns ahead
+of its read-capture registers. The read data appear 5.15 to 5.3 ns after the
+SRAM's clock at the slow corner, so the early clock gives the capture
+registers the margin that the read path needs, and the SRAM's hold arcs of up
+to 1.38 ns are met without long delay chains.

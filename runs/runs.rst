@@ -1,18 +1,24 @@
 Runs
 ====
 
-Figures are at the slow corner, before the clock tree unless a stage after it
-is named. Hold before the tree is with ideal clocks and no repair. Overflow is
-the global-route estimate made at placement.
+Figures are at the slow corner in the flow's own timing unless the stage is
+sign-off. Placement and clock-tree figures use the layout constraints, which
+leave ``scan_en`` and ``test_mode`` free, so the clock-tree figure is led by
+paths from ``test_mode`` to reset pins that no sign-off mode has. Routed
+figures are the func mode on extracted wires. Hold before the tree is with ideal clocks and no repair. Overflow at
+placement is the global-route estimate made there, and at route the gcell
+edges over the adjusted capacity. DRC is the router's count at
+route and the kit's deck at sign-off.
 
-=====================  ===========  ========  =======  ========  ===========================  =====  =============  ===============================
-run                    stage        WNS (ns)  TNS (ns) hold (ns)  overflow                     DRC    cell area      record
-=====================  ===========  ========  =======  ========  ===========================  =====  =============  ===============================
-four lanes             placement    -0.010    -0.061   -0.701    67% of the die over          -      4.035 mm2      trial_synthesis_four_lanes.rst
-                                                                 capacity
-two lanes, 15351a9     placement    +0.154    0.000    -0.654    826 crowded gcell edges,     -      2.351 mm2      two_lane_placement.rst
-                                                                 at most 12 tracks over
-=====================  ===========  ========  =======  ========  ===========================  =====  =============  ===============================
+==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
+run                 stage      WNS (ns)  TNS (ns)  hold (ns)  overflow                           DRC  cell area  record
+==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
+four lanes          placement  -0.010    -0.061    -0.701     67% of the die over capacity       -    4.035 mm2  trial_synthesis_four_lanes.rst
+two lanes, 15351a9  placement  +0.154    0.000     -0.654     826 crowded edges, 12 tracks over  -    2.351 mm2  two_lane_placement.rst
+1fbc2ce             cts        -0.70     -35.67    +0.08      -                                  -    2.49 mm2   first_signoff_run.rst
+1fbc2ce             route      +0.02     0.000     +0.04      756 edges, all with free tracks    0    2.52 mm2   first_signoff_run.rst
+1fbc2ce             sign-off   -0.021    -0.039    +0.061     -                                  0    2.52 mm2   first_signoff_run.rst
+==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
-Other records: ``branch_term_clamp.rst`` (model), ``first_mutant_run.rst``
+Other records: *Branch-term clamp at high amplitude* (model) and *Mutant runs*
 (testbench).
