@@ -87,9 +87,10 @@ had set a layer-map property that the reader does not have, so no map applied.
 The script now loads the platform's reader settings with the map and the LEF
 files by full path, and LVS passed all 11 items on a stream of that snapshot.
 
-The run's verdict was SIGNOFF FAIL on slack and record. A second run with
-``--record`` wrote ``runs/signoff.csv`` with this run's figures; with the setup
-miss listed in ``signoff/pending`` its verdict is recorded in the run table.
+The run's verdict was SIGNOFF FAIL on slack and record. A second run on the
+same layout with ``--record`` and the setup miss listed in ``signoff/pending``
+gave the same figures, wrote them to ``signoff.csv`` in this folder, and ended
+SIGNOFF OPEN: 26 checks passed, and slack, mutants and goals are open.
 
 A route-stage setup margin of 0.2 ns in place of 0.05, tried on a copy, read
 +0.03 ns in the flow but -0.351 ns at sign-off, on 25 endpoints from a lane's

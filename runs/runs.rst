@@ -22,3 +22,6 @@ two lanes, 15351a9  placement  +0.154    0.000     -0.654     826 crowded edges,
 
 Other records: *Branch-term clamp at high amplitude* (model) and *Mutant runs*
 (testbench).
+
+``signoff.csv`` holds the main figures of the last whole run. The sign-off
+command writes it when run with ``--record``, and it is not edited by hand.
