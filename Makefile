@@ -69,17 +69,18 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb flow/cts.tcl $(FLOW_COMMON)
 $(BUILD)/5_2_route.odb: $(BUILD)/4_1_cts.odb flow/route.tcl $(FLOW_COMMON)
 	INPUT_DB=$< $(call layout,$(BUILD)/5_route) flow/route.tcl > /dev/null || (tail -30 $(BUILD)/5_route.log; false)
 
-$(BUILD)/final/$(TOP).def: $(BUILD)/5_2_route.odb
+# setup repair on the extracted routed design, the last stage
+$(BUILD)/6_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl $(FLOW_COMMON)
+	INPUT_DB=$< $(call layout,$(basename $@)) flow/eco.tcl > /dev/null || (tail -30 $(basename $@).log; false)
+
+$(BUILD)/final/$(TOP).def: $(BUILD)/6_eco.odb
 	test -s $@
 
 # the routed design with the kit's cell layouts
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def scripts/def_to_gds.py
 	$(KLAYOUT) -zz -rd def_path=$< -rd gds_path=$@ -r scripts/def_to_gds.py
 
-# stages still to be written
-eco:
-	@echo "make $@: the $@ stage is not written yet (flow/$@.tcl)" >&2
-	@false
+eco: $(BUILD)/6_eco.odb
 
 # layout pictures
 $(BUILD)/place.png: $(BUILD)/3_3_place.odb scripts/pictures.tcl
@@ -99,7 +100,7 @@ early: $(BUILD)/3_3_place.odb
 	signoff run signoff/$(TOP).toml --early $(basename $<).def
 
 # equivalence of the last layout's netlist to the source, in functional mode
-LAST_DB := $(BUILD)/5_2_route.odb
+LAST_DB := $(BUILD)/6_eco.odb
 LAST_NETLIST := $(basename $(LAST_DB)).v
 EQUIVALENCE := HINTS=$(BUILD)/synth/hints TOP=$(TOP) RTL_FILES="$(RTL_FILES)" MACROS="$(MACROS)" \
   CLOCKS="$(shell jq -r '.clocks[].port' $(DESIGN))" CONSTANTS="scan_en=0 test_mode=0" SCAN_OUTPUTS=scan_out BUDGET_S=300

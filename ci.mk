@@ -20,8 +20,8 @@ function:
 slack: $(BUILD)/final/$(TOP).def
 	python3 scripts/check_slack.py $(BUILD)/reports/route_timing_func.txt signoff/pending routed_slack_func
 	python3 scripts/check_slack.py $(BUILD)/reports/route_timing_shift.txt signoff/pending routed_slack_shift
-	test -f $(BUILD)/reports/route_drc.rpt
-	violations=$$(grep -c "violation type" $(BUILD)/reports/route_drc.rpt); echo "router violations $$violations"; \
+	test -f $(BUILD)/reports/eco_drc.rpt
+	violations=$$(grep -c "violation type" $(BUILD)/reports/eco_drc.rpt); echo "router violations $$violations"; \
 	  test $$violations -eq 0 || grep -q "^router_drc " signoff/pending
 
 # the slack check must fail on a negative slack that nothing lists

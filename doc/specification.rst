@@ -492,6 +492,16 @@ tail table and the two 256x64 decision macros.
 The RTL at two lanes synthesizes to 128,819 cells with 16,745 registers and
 1.896 mm2 of standard cells (the flow's synthesis of commit 1fbc2ce).
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 11b5b14, which the first whole sign-off run read.
+A later change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, named in its commit and in a run record. The outline is frozen
+with the RTL at the size given under Floorplan, and the bench's coverage runs
+in CI from the freeze on. Timing is closed on the frozen RTL by the routed ECO
+stage, which sizes cells on the extracted layout.
+
 Floorplan
 =========
 
@@ -499,7 +509,8 @@ The die is a rectangle 1.6 times as wide as it is tall, sized for 56%
 utilization, counted as standard cells and macros over the core. With 2.35 mm2
 of placed cells, scan flops and port buffers included, and 0.388 mm2 of macros,
 the core is 2,826.24 x 1,753.92 um inside a 10 um margin, and the die is
-2,846.72 x 1,777.70 um (5,060,626 um2).
+2,846.72 x 1,777.70 um (5,060,614 um2). The outline is fixed from the RTL
+freeze on (below), and the flow no longer sizes it from the netlist.
 
 =====================  ======================================================
 region                 content
@@ -537,3 +548,36 @@ of its read-capture registers. The read data appear 5.15 to 5.3 ns after the
 SRAM's clock at the slow corner, so the early clock gives the capture
 registers the margin that the read path needs, and the SRAM's hold arcs of up
 to 1.38 ns are met without long delay chains.
+
+Power measurement
+=================
+
+Standard-cell power is found from the activity of the routed netlist in the
+testbench, with its extracted wires, at the typical corner. Registers, logic and
+the clock tree count, and the SRAMs do not. Three workloads are measured, each
+over a window in which the block is in a steady state.
+
+==========  ==========  ===================================================
+workload    test        window
+==========  ==========  ===================================================
+full load   workload    11 Mb/s, from the last chip of symbol 16 to the
+                        last chip of symbol 119
+5.5 Mb/s    workload55  5.5 Mb/s, the same symbols of its own case
+idle        idle        3,000 cycles, starting 64 cycles after the first
+                        ready cycle that follows both resets
+==========  ==========  ===================================================
+
+Both traffic cases send three packets of 40 symbols with eight chips every 109
+cycles, so a window spans 103 symbol periods and the two builds between the
+packets. Symbol 16 is the first whose traceback starts, so every unit works in
+the window. In the idle workload both resets have been released, the ring holds
+the values of 5.5 Mb/s, both clocks run and no chip is offered.
+
+The idle power must be at most 15% of the full-load power and the 5.5 Mb/s
+power at most 40%. At least 90% of the flops must be behind a clock gate, which
+means that the clock pin of the flop is reached from the output of a clock gate
+cell through buffers and inverters only.
+
+The testbench takes at most twelve runs in sign-off, so its ``rate55`` run
+runs the idle test before its own case and the case ``workload55`` after it.
+The power measurement runs the ``idle`` and ``workload55`` tests alone.

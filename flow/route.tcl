@@ -82,31 +82,3 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_sig
 check_antennas -report_file $reports/route_antennas.rpt
 
 save_stage 5_2_route
-file mkdir $::env(BUILD)/final
-write_def $::env(BUILD)/final/$::env(TOP).def
-write_verilog $::env(BUILD)/final/$::env(TOP).v
-
-# timing on extracted wires, which the timer sees once read back
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD)/final/$::env(TOP).spef
-read_spef $::env(BUILD)/final/$::env(TOP).spef
-report_worst_slack -max > $reports/route_timing.txt
-report_tns >> $reports/route_timing.txt
-report_worst_slack -min >> $reports/route_timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/route_timing.txt
-report_clock_skew >> $reports/route_timing.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $reports/route_timing.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/route_timing.txt
-report_design_area > $reports/route_area.txt
-
-# timing in the modes that sign-off judges, where scan enable and test mode are held
-foreach {mode constraints} $mode_constraints {
-  read_sdc $constraints
-  set_propagated_clock [all_clocks]
-  report_worst_slack -max > $reports/route_timing_$mode.txt
-  report_tns >> $reports/route_timing_$mode.txt
-  report_worst_slack -min >> $reports/route_timing_$mode.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/route_timing_$mode.txt
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $reports/route_timing_$mode.txt
-  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/route_timing_$mode.txt
-}

@@ -9,8 +9,9 @@ set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set core_utilization 0.56
 set die_aspect 1.6
 set core_margin 10.0
-# core width and height in um once the outline is frozen; while empty, they follow from the netlist's area
-set core_size {}
+# The outline is frozen with the RTL. These are the core's width and height that the netlist's area gave
+# at 56%, which make the die 2846.72 x 1777.70 um once the rows are snapped to the sites.
+set core_size {2826.72 1757.70}
 # cell area at placement over the netlist's with scan flops, from the first placement: repair and ties
 set placement_growth 1.12
 set site CoreSite
@@ -75,3 +76,10 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set mode_constraints {func constraints/func.sdc shift constraints/shift.sdc}
+
+# routed ECO
+# Sign-off extracts once with the kit's rules and scales wire capacitance by corner, so the ECO does the same.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set wire_cap_scale {slow 1.12 fast 0.88}
+set eco_constraints constraints/func.sdc
+set eco_setup_margin 0.1

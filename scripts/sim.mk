@@ -1,7 +1,7 @@
 include tools/sim.mk
 
 SIM = $(BUILD)/sim
-SCAN_STAGE ?= 5_2_route
+SCAN_STAGE ?= 6_eco
 SCAN_CHAINS = 17
 SIM_SEED ?= 1
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
