@@ -123,6 +123,7 @@ equivalence-case: $(LAST_NETLIST) tests/cases/equivalence_changed_gate.sed
 
 include ci.mk
 include scripts/sim.mk
+include scripts/views.mk
 
 clean:
 	rm -rf $(BUILD)
