@@ -73,7 +73,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/4_1_cts.odb flow/route.tcl $(FLOW_COMMON)
 $(BUILD)/6_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl $(FLOW_COMMON)
 	INPUT_DB=$< $(call layout,$(basename $@)) flow/eco.tcl > /dev/null || (tail -30 $(basename $@).log; false)
 
-$(BUILD)/final/$(TOP).def: $(BUILD)/6_eco.odb
+$(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef: $(BUILD)/6_eco.odb
 	test -s $@
 
 # the routed design with the kit's cell layouts
@@ -124,6 +124,7 @@ equivalence-case: $(LAST_NETLIST) tests/cases/equivalence_changed_gate.sed
 include ci.mk
 include scripts/sim.mk
 include scripts/views.mk
+include scripts/power.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -141,6 +141,14 @@ def workload():
     return case
 
 
+def workload55():
+    case = Case("workload55", 10, (RATE_55, 1, 5))
+    for _ in range(3):
+        taps = factory_channel(case.generator, 5, 0.08, 0.25)
+        case.packet((RATE_55, 1, 5), taps, 40, snr_db=10, gaps=nominal_gaps(320))
+    return case
+
+
 def rate55():
     case = Case("rate55", 2, (RATE_11, 1, 5))
     taps = factory_channel(case.generator, 5, 0.08, 0.25)
@@ -285,7 +293,7 @@ def margins():
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     print(f"{'case':14} {'cycles':>6} {'pkt':>3} {'sym':>4} {'late':>4} {'spread':>7} {'energy':>6}  bit errors")
-    for build in (workload, rate55, backtoback, pacing, saturate, short, reset_traffic, ring_traffic, margins):
+    for build in (workload, workload55, rate55, backtoback, pacing, saturate, short, reset_traffic, ring_traffic, margins):
         print(build().finish())
     return 0
 

@@ -19,6 +19,10 @@ module cck_rsse_tb;
   localparam int FIRST_READY_LIMIT = 60;
   localparam logic [7:0] RING_DEFAULT = 8'h2a;
   localparam real WATCHDOG_NS = 1.5e6;
+  localparam int WINDOW_FIRST_SYMBOL = 16;
+  localparam int IDLE_SETTLE = 64;
+  localparam int IDLE_CYCLES = 3000;
+  localparam logic [7:0] IDLE_CONFIG = 8'h2b;
 
   typedef enum int {
     PORT_OFF,
@@ -116,6 +120,9 @@ module cck_rsse_tb;
   // verdict
   bit failed = 1'b0;
   string test_name = "";
+
+  // power measurement window: the name of the case or "idle" while open, empty otherwise
+  string power_window = "";
 
   task automatic fail(input string message);
     if (!failed) begin
@@ -1048,12 +1055,37 @@ module cck_rsse_tb;
     release_to_case(0);
   endtask
 
+  // power windows over steady traffic, from the last chip of symbol 16, when tracebacks have begun, to
+  // the last chip of the case's last symbol
+  task automatic traffic_window();
+    if (symbol_total <= WINDOW_FIRST_SYMBOL) begin
+      return;
+    end
+    wait_case_cycle(symbol_last_chip[WINDOW_FIRST_SYMBOL]);
+    power_window = case_name;
+    wait_case_cycle(symbol_last_chip[symbol_total - 1]);
+    power_window = "";
+  endtask
+
+  // both resets released, the ring written and both clocks running, with no chip offered after the probe
+  // of the first ready cycle
+  task automatic run_idle();
+    reset_both_domains(IDLE_CONFIG);
+    release_to_idle();
+    wait_cycles(IDLE_SETTLE);
+    power_window = "idle";
+    wait_cycles(IDLE_CYCLES);
+    power_window = "";
+    port_mode = PORT_OFF;
+  endtask
+
   // runs
   task automatic run_plain_case(input string name, input bit figures, input bit symbol_figure);
     load_case(name);
     start_from_reset(first_config());
     fork
       ring_follow(RING_EARLY, 1'b0, 1'b0);
+      traffic_window();
     join_none
     wait_case_done();
     wait (!ring_busy);
@@ -1303,7 +1335,14 @@ module cck_rsse_tb;
     rst_ring_n = 1'b0;
     case (test_name)
       "workload": run_plain_case("workload", 1'b1, 1'b1);
-      "rate55": run_plain_case("rate55", 1'b1, 1'b0);
+      "rate55": begin
+        run_idle();
+        run_plain_case("rate55", 1'b1, 1'b0);
+        port_mode = PORT_OFF;
+        run_plain_case("workload55", 1'b1, 1'b0);
+      end
+      "workload55": run_plain_case("workload55", 1'b1, 1'b0);
+      "idle": run_idle();
       "backtoback": run_plain_case("backtoback", 1'b0, 1'b0);
       "pacing": run_plain_case("pacing", 1'b0, 1'b0);
       "saturate": run_plain_case("saturate", 1'b0, 1'b0);

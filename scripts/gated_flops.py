@@ -1,0 +1,144 @@
+import re
+import sys
+from collections import Counter
+
+GATE_CELL = "sg13g2_slgcp_1"
+GATE_OUTPUT = "GCLK"
+
+GROUP = re.compile(r"^\s*(\w+)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{")
+ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+
+
+def fail(message):
+    print(f"gated_flops: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# cell classes from the Liberty file: flops with their clock pin, and buffers and inverters
+def read_liberty(path):
+    cells = {}
+    cell = None
+    pin = None
+    depth = 0
+    cell_depth = pin_depth = None
+    with open(path) as liberty:
+        for line in liberty:
+            group = GROUP.match(line)
+            if group:
+                kind, name = group.groups()
+                if kind == "cell" and cell is None:
+                    cell = cells.setdefault(name, {"flop": False, "pins": {}})
+                    cell_depth = depth
+                elif cell is not None and kind == "pin" and depth == cell_depth + 1:
+                    pin = cell["pins"].setdefault(name, {})
+                    pin_depth = depth
+                elif cell is not None and kind == "ff":
+                    cell["flop"] = True
+            elif cell is not None and pin is not None and depth == pin_depth + 1:
+                attribute = ATTRIBUTE.match(line)
+                if attribute:
+                    pin[attribute.group(1)] = attribute.group(2).strip()
+            depth += line.count("{") - line.count("}")
+            if pin is not None and depth <= pin_depth:
+                pin = None
+            if cell is not None and depth <= cell_depth:
+                cell = None
+    classes = {}
+    for name, cell in cells.items():
+        inputs = [p for p, a in cell["pins"].items() if a.get("direction") == "input"]
+        outputs = [p for p, a in cell["pins"].items() if a.get("direction") == "output"]
+        classes[name] = ("logic", outputs)
+        if cell["flop"]:
+            clocks = [p for p, a in cell["pins"].items() if a.get("clock") == "true"]
+            if len(clocks) != 1:
+                fail(f"flop {name} has {len(clocks)} clock pins")
+            classes[name] = ("flop", clocks[0])
+        elif len(inputs) == 1 and len(outputs) == 1:
+            function = re.sub(r"[\s()]", "", cell["pins"][outputs[0]].get("function", ""))
+            if function in (inputs[0], f"!{inputs[0]}"):
+                classes[name] = ("buffer", inputs[0])
+    if not any(kind == "flop" for kind, _ in classes.values()):
+        fail(f"no flops found in {path}")
+    return classes
+
+
+def net_name(text):
+    text = text.strip()
+    return text[1:] if text.startswith("\\") else text
+
+
+# Each flop's clock is traced back through buffers and inverters. It is gated when the trace ends at a
+# clock gate's output, and ungated when it ends at a port or at any other cell.
+def main(liberty_path, netlist_path, top):
+    classes = read_liberty(liberty_path)
+    text = open(netlist_path).read()
+    start = re.search(rf"^module\s+{re.escape(top)}\b", text, re.MULTILINE)
+    if not start:
+        fail(f"module {top} not found in {netlist_path}")
+    body = text[start.end():text.index("endmodule", start.end())]
+    if re.search(r"^\s*assign\s", body, re.MULTILINE):
+        fail("the netlist has assign statements, which the trace does not follow")
+
+    drivers = {}
+    flops = []
+    gates = 0
+    for cell, name, connections in INSTANCE.findall(body):
+        if cell in ("module", "input", "output", "wire", "inout"):
+            continue
+        pins = {pin: net_name(net) for pin, net in CONNECTION.findall(connections)}
+        kind = classes.get(cell, (None, None))
+        if kind[0] == "flop":
+            if kind[1] not in pins:
+                fail(f"flop {name} has no clock connection")
+            flops.append((net_name(name), pins[kind[1]]))
+        elif kind[0] == "buffer":
+            output = next(pin for pin in pins if pin != kind[1])
+            drivers[pins[output]] = ("buffer", pins[kind[1]])
+        elif cell == GATE_CELL:
+            gates += 1
+            drivers[pins[GATE_OUTPUT]] = ("gate", None)
+        elif kind[0] == "logic":
+            for pin in kind[1]:
+                if pin in pins:
+                    drivers[pins[pin]] = ("other", cell)
+    if not flops:
+        fail("no flops found in the netlist")
+
+    inputs = set()
+    for declaration in re.findall(r"^\s*input\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", body, re.MULTILINE):
+        inputs.add(declaration)
+
+    gated = 0
+    ungated = Counter()
+    for name, net in flops:
+        seen = set()
+        kind, source = drivers.get(net, ("undriven", net))
+        while kind == "buffer" and net not in seen:
+            seen.add(net)
+            net = source
+            kind, source = drivers.get(net, ("undriven", net))
+        if kind == "gate":
+            gated += 1
+            continue
+        if kind == "undriven" and net in inputs:
+            origin = f"port {net}"
+        elif kind == "undriven":
+            origin = f"undriven net {net}"
+        else:
+            origin = f"cell {source}"
+        ungated[f"{name.split('.')[0]} from {origin}"] += 1
+
+    print("clock gating")
+    print(f"gate cell {GATE_CELL} instances {gates}")
+    print(f"flops {len(flops)}")
+    print(f"gated {gated}")
+    for group, count in sorted(ungated.items(), key=lambda item: -item[1]):
+        print(f"ungated {count} {group}")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 4:
+        fail("usage: gated_flops.py CELLS.lib NETLIST.v TOP")
+    main(*sys.argv[1:])
