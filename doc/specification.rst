@@ -539,8 +539,10 @@ Clock tree
 The ``clk`` tree enters at the middle of the south edge, with at most eight
 loads on any buffer and a skew bound of 0.25 ns. Each unit has a coarse clock
 gate and finer gates under it for each register group. At the slow corner the
-tree has 5,364 buffers in 28 levels and an insertion delay of 2.85 to 3.01 ns,
-and the 80 port registers on ``clk`` sit within 69 ps of the mean arrival.
+tree of ``clk`` has 5,427 buffers in 28 levels, and the registers' insertion
+delay is 2.99 to 3.74 ns (mean 3.50 ns) after the tree is built. The 80 port
+registers on ``clk`` sit within 0.143 ns of the mean arrival (flow of commit
+62ff137, ``reports/port_clock.txt``).
 
 The SRAM clock pins are kept off the tree while it is built, and each SRAM is
 then clocked from the ungated ``clk`` net whose arrival is nearest 0.6 ns ahead

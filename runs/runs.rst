@@ -18,12 +18,12 @@ two lanes, 15351a9  placement  +0.154    0.000     -0.654     826 crowded edges,
 1fbc2ce             cts        -0.70     -35.67    +0.08      -                                  -    2.49 mm2   first_signoff_run.rst
 1fbc2ce             route      +0.02     0.000     +0.04      756 edges, all with free tracks    0    2.52 mm2   first_signoff_run.rst
 1fbc2ce             sign-off   -0.021    -0.039    +0.061     -                                  0    2.52 mm2   first_signoff_run.rst
-1fbc2ce with ECO    route      +0.098    0.000     +0.006     -                                  0    2.52 mm2   routed_eco.rst
-1fbc2ce with ECO    slack      +0.166    0.000     +0.058     -                                  -    2.52 mm2   routed_eco.rst
+62ff137 (ECO)       route      +0.098    0.000     +0.006     -                                  0    2.52 mm2   routed_eco.rst
+62ff137 (ECO)       slack      +0.166    0.000     +0.058     -                                  -    2.52 mm2   routed_eco.rst
 ==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
-Other records: *Branch-term clamp at high amplitude* (model) and *Mutant runs*
-(testbench).
+Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs* and
+*Second mutant run* (testbench).
 
 ``signoff.csv`` holds the main figures of the last whole run. The sign-off
 command writes it when run with ``--record``, and it is not edited by hand.
