@@ -5,29 +5,30 @@ cck_rsse integration notes
 Design
 ======
 
-``cck_rsse`` is delivered as one flat hard block of 2,846.72 x 1,777.70 um in
-IHP SG13G2. Its signals are routed on Metal1 to Metal5, and its power grid uses
-Metal5 and TopMetal1. TopMetal2 is left to the chip, which routes over the
-block on that layer alone. What the block does and what is seen at its ports
-are given in the cck_rsse specification and in the cck_rsse interface. This
-document covers what the chip needs to place, connect, clock and time the
-block.
+``cck_rsse`` is delivered as one flat hard block of 2,846.72 x 1,777.70 um
+(flow of commit 62ff137) in IHP SG13G2. Its signals are routed on Metal1 to
+Metal5, and its power grid uses Metal5 and TopMetal1. TopMetal2 is left to the
+chip, which routes over the block on that layer alone. What the block does and
+what is seen at its ports are given in the cck_rsse specification and in the
+cck_rsse interface. This document covers what the chip needs to place, connect,
+clock and time the block.
 
-The views are written from the routed database of the block, which has not
-passed sign-off. At the slow corner in functional mode it misses setup by
-0.021 ns on two internal endpoints (run record *First whole sign-off run*).
-Figures below come from ``make views`` on the routed design of commit 88268c7
-unless another run is named.
+The views are written from the routed database that the ECO stage leaves
+(flow of commit 62ff137). On that layout every timing check of sign-off
+passes, with a setup slack of 0.166 ns and a hold slack of 0.058 ns (the
+sign-off run recorded in run record *Routed ECO*). The block is not yet signed
+off, and the README lists what remains open. Figures below come from ``make
+views`` of commit 0aec2d7 on that layout unless another run is named.
 
 Views
 =====
 
 ``make views`` writes every view into ``$(BUILD)/views`` (``build/flow/views``
 by default) from one routed database, named by the make variable ``VIEWS_DB``
-(default ``$(BUILD)/5_2_route.odb``). It then checks the views against each
+(default ``$(BUILD)/6_eco.odb``). It then checks the views against each
 other and against the port table of the cck_rsse interface (``make
-check-views``). On the routed design it took about 1.5 minutes with four
-threads.
+check-views``). On the layout of commit 62ff137 it took about 2.3 minutes
+with four threads.
 
 =========================  ====================================================
 file                       content
@@ -46,23 +47,29 @@ file                       content
 ``cck_rsse_CORNER.spef``   extracted parasitics
 =========================  ====================================================
 
-=======  ===================  =================  ===========================
+=======  ===================  =================  =========================================
 corner   standard cells       SRAMs              parasitics
-=======  ===================  =================  ===========================
-slow     slow_1p08V_125C      slow_1p08V_125C    the kit's extraction rules
-fast     fast_1p32V_m40C      fast_1p32V_m55C    the kit's extraction rules
-=======  ===================  =================  ===========================
+=======  ===================  =================  =========================================
+slow     slow_1p08V_125C      slow_1p08V_125C    the kit's rules, capacitance times 1.12
+fast     fast_1p32V_m40C      fast_1p32V_m55C    the kit's rules, capacitance times 0.88
+=======  ===================  =================  =========================================
 
 Each corner is written in a session of its own, with only that corner's
-libraries loaded. The kit's extraction rules hold one model, so both SPEF files
-carry the same nominal parasitics, and no minimum or maximum RC corner is
-applied.
+libraries loaded. The kit's extraction rules hold one nominal model, so both
+SPEF files carry the same extraction. As in the ECO stage and in sign-off, its
+capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast
+corner through the capacitance unit of each file (``*C_UNIT``), and the
+resistance is left nominal.
 
 The timing models are read from the constraints in ``constraints/views/``,
 which hold the mode's clocks, case analysis and exceptions. They have no driver
 on the inputs, because the model would count a driver into every arc of its
-input. The models also carry no port delays, loads or derates, so the chip's
-own drivers, budgets and on-chip variation apply. Path exceptions given with
+input. The models also carry no port delays or loads, so the chip's own
+drivers and budgets apply. Their minimum periods and their setup and hold arcs
+include the 5% derating and the setup uncertainty of the block's constraints,
+while the clock-to-output and clock-tree arcs are not derated. A chip that
+adds its own on-chip variation therefore counts it twice on the input arcs,
+which errs on the safe side. Path exceptions given with
 ``-through`` or ``-to`` are left out of the models, which can only make them
 tighter. Every clock-to-output arc comes twice, and the group that carries an
 ``sdf_cond`` holds the early times. The ``func`` and ``shift`` models differ
@@ -99,9 +106,9 @@ block has no ring. The chip's TopMetal2 grid connects to the TopMetal1 straps
 through vias wherever they cross.
 
 With the supply pins as sources the block's own static drop is 0.13% on
-``VDD`` and 0.11% on ``VSS`` (run record *First whole sign-off run*, layout of
-commit 1fbc2ce). The chip's drop down to the pins adds to these, and the sum
-must stay within 3% on each rail.
+``VDD`` and 0.11% on ``VSS`` (the sign-off run recorded in run record *Routed
+ECO*, layout of commit 62ff137). The chip's drop down to the pins adds to
+these, and the sum must stay within 3% on each rail.
 
 Clocks
 ======
@@ -111,30 +118,30 @@ mean clock arrival at its registers, while the timing models count from the
 clock pins and therefore include the insertion delay. The chip's clock tree
 must deliver ``clk`` to the block's pin about one mean insertion delay ahead of
 the chip registers that exchange data with the block. Otherwise the hold times
-of the inputs below, up to 2.3 ns at the slow corner, must be met by delay on
-the chip's side.
+of the inputs below, up to 2.6 ns on the chip inputs and 2.7 ns on the scan
+inputs at the slow corner, must be met by delay on the chip's side.
 
 =============  =======  ==========================  ==========================
 clock          corner   views, min to max (ns)      registers, mean (min, max)
 =============  =======  ==========================  ==========================
-``clk``        slow     2.743 to 3.627              3.503 (2.986, 3.737)
-``clk``        fast     1.201 to 1.565              1.609 (1.392, 1.766)
-``clk_ring``   slow     0.987 to 1.033              1.164 (1.158, 1.175)
-``clk_ring``   fast     0.431 to 0.456              0.495 (0.490, 0.500)
+``clk``        slow     2.831 to 3.740              3.503 (2.986, 3.737)
+``clk``        fast     1.165 to 1.519              1.609 (1.392, 1.766)
+``clk_ring``   slow     1.003 to 1.054              1.164 (1.158, 1.175)
+``clk_ring``   fast     0.422 to 0.447              0.495 (0.490, 0.500)
 =============  =======  ==========================  ==========================
 
 The figures of the views are the clock-tree paths of the ``func`` models at a
 clock transition of 0.1 ns. Their minimum includes the SRAM clock pins, which
 are clocked about 0.6 ns ahead of their read-capture registers (cck_rsse
 specification, section Clock tree). The register figures come from the flow
-run of commit 88268c7 (``reports/port_clock.txt``). They were measured after
+of commit 62ff137 (``reports/port_clock.txt``). They were measured after
 the clock tree on placement estimates of the wires, with the ``sg13g2_buf_2``
 driver of the constraints, on registers alone. At the slow corner the 80 port
 registers on ``clk`` arrive within 0.143 ns of the mean.
 
-The ``func`` models give a minimum period for ``clk`` of 6.647 ns at the slow
-corner and 2.884 ns at the fast corner. They carry no derate, and with the
-5% derating of sign-off the slow corner misses 6.666 ns as stated above.
+The ``func`` models give a minimum period for ``clk`` of 6.568 ns at the slow
+corner and 2.829 ns at the fast corner. With the 5% derating of sign-off the
+slow corner meets 6.666 ns with the setup slack stated above.
 
 Ports
 =====
@@ -162,43 +169,43 @@ a 20 fF load. Setup and hold count from the clock pin.
      - in
      - ``clk``
      - 0 to 3.0
-     - setup -0.135, hold 2.328
-     - setup -0.110, hold 1.050
+     - setup -0.326, hold 2.569
+     - setup -0.142, hold 1.066
    * - ``chip_ready``
      - west
      - out
      - ``clk``
      - 0 to 3.0
-     - 4.292 to 5.004
-     - 1.857 to 2.136
+     - 4.456 to 5.204
+     - 1.784 to 2.053
    * - ``tent_valid``, ``tent_data``
      - west
      - out
      - ``clk``
      - 0 to 3.0
-     - 4.257 to 4.950
-     - 1.798 to 2.079
+     - 4.432 to 5.193
+     - 1.727 to 1.980
    * - ``dec_valid``, ``dec_data``, ``dec_last``
      - east
      - out
      - ``clk``
      - 0 to 3.3
-     - 4.547 to 5.156
-     - 1.952 to 2.189
+     - 4.735 to 5.429
+     - 1.876 to 2.086
    * - ``ring_din``, ``ring_shift``, ``ring_upd``
      - north
      - in
      - ``clk_ring``
      - 0 to 16.0
-     - setup 2.275, hold -0.065
-     - setup 0.902, hold -0.020
+     - setup 2.487, hold -0.111
+     - setup 0.817, hold 0.001
    * - ``ring_dout``
      - north
      - out
      - ``clk_ring``
      - 0 to 16.0
-     - 2.639 to 2.832
-     - 1.109 to 1.201
+     - 2.763 to 2.977
+     - 1.056 to 1.141
    * - ``clk``, ``clk_ring``
      - south
      - in
@@ -211,15 +218,15 @@ a 20 fF load. Setup and hold count from the clock pin.
      - in
      - asynchronous
      - none
-     - release -2.707, in shift 0.637
-     - release -1.183, in shift 0.280
+     - release -2.798, in shift 0.611
+     - release -1.146, in shift 0.297
    * - ``rst_ring_n``
      - south
      - in
      - asynchronous
      - none
-     - release -0.168, in shift 0.151
-     - release -0.081, in shift 0.060
+     - release -0.174, in shift 0.152
+     - release -0.078, in shift 0.063
    * - ``test_mode``, ``scan_en``
      - south
      - in
@@ -232,29 +239,29 @@ a 20 fF load. Setup and hold count from the clock pin.
      - in
      - ``clk``
      - 0 to 2.0
-     - setup -1.582, hold 2.546
-     - setup -0.707, hold 1.083
+     - setup -1.694, hold 2.691
+     - setup -0.661, hold 1.026
    * - ``scan_in[16]``
      - south
      - in
      - ``clk_ring``
      - 0 to 2.0
-     - setup -0.252, hold 0.534
-     - setup -0.123, hold 0.246
+     - setup -0.253, hold 0.538
+     - setup -0.123, hold 0.244
    * - ``scan_out[15:0]``
      - south
      - out
      - ``clk``
      - 0 to 2.0
-     - 4.038 to 4.603
-     - 1.727 to 1.942
+     - 4.186 to 4.814
+     - 1.668 to 1.892
    * - ``scan_out[16]``
      - south
      - out
      - ``clk_ring``
      - 0 to 2.0
-     - 1.587 to 1.644
-     - 0.680 to 0.709
+     - 1.616 to 1.673
+     - 0.668 to 0.696
 
 Output figures are clock to output, from the earliest to the latest. The reset
 ports carry no input delay. The block's own paths from them are bounded to
@@ -262,8 +269,8 @@ ports carry no input delay. The block's own paths from them are bounded to
 setup arc. ``test_mode`` and ``scan_en`` are held by case analysis in each
 mode, so the models give them no arc.
 
-At the slow corner the inputs present 3 to 11 fF, ``clk_ring`` 27 fF, and
-``ring_din`` and ``ring_upd`` 169 fF and 152 fF. Timing repair moved the first
+At the slow corner the inputs present 3 to 11 fF, ``clk_ring`` 29 fF, and
+``ring_din`` and ``ring_upd`` 188 fF and 170 fF. Timing repair moved the first
 buffers of those two about 870 um into the die, and their 16 ns budget covers
 the long wire.
 
@@ -281,10 +288,10 @@ values reach the core as its section Crossing between the clocks states.
 Scan
 ====
 
-The block holds 17 scan chains. Chains 0 to 15 run on ``clk`` and hold 1,044
-or 1,045 flops each, and chain 16 runs on ``clk_ring`` with 37 flops (chains
-traced on ``cck_rsse.v`` of commit 88268c7). Chain ``i`` enters at
-``scan_in[i]`` and leaves at ``scan_out[i]``, and no chain mixes the clocks.
-In shift both ``test_mode`` and ``scan_en`` are high, ``clk`` runs at 25 MHz
-and both reset ports stay high. In operation both are held low. The modes are
-described in the cck_rsse interface, section Test mode and scan.
+The block holds 17 scan chains. Chains 0 to 15 run on ``clk`` and hold 1,044 or
+1,045 flops each, and chain 16 runs on ``clk_ring`` with 37 flops (chains
+traced on ``cck_rsse.v`` from ``make views`` of commit 0aec2d7). Chain ``i``
+enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, and no chain mixes the
+clocks. In shift both ``test_mode`` and ``scan_en`` are high, ``clk`` runs at
+25 MHz and both reset ports stay high. In operation both are held low. The
+modes are described in the cck_rsse interface, section Test mode and scan.
