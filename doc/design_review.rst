@@ -150,9 +150,9 @@ count matters.
      - medium
      - At most about 2% of flops ungated, with a coarse gate per unit high in
        the tree (section Clock tree).
-     - Placement: 99.8% of flops behind a clock gate (passes). Gate-level
-       power at idle, 5.5 Mb/s and full load (planned; the sign-off run gives
-       62.6 mW on the workload only).
+     - ``make power`` on the final netlist: 99.80% of flops behind a clock
+       gate, idle at 4.27% and 5.5 Mb/s at 13.50% of the 64.8 mW full load
+       (run record *Gate-level power*).
    * - R14
      - A packet cut short, without ``chip_last`` or with ``chip_last`` on an
        incomplete symbol, left ``chip_ready`` low until reset, because the
