@@ -47,21 +47,29 @@ module cck_rsse_tb;
   logic clk = 1'b0;
   logic clk_ring = 1'b0;
 
+  // a stopped core clock stays low and keeps its phase
+  bit core_clock_stopped = 1'b0;
+  bit core_clock_phase = 1'b0;
+
   initial begin : core_clock
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 6.666;
     end
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      core_clock_phase = ~core_clock_phase;
+      clk = core_clock_phase & !core_clock_stopped;
     end
   end
+
+  real ring_edge_time = 0.0;
 
   // the ring edges start 2.9 ns after a core edge and drift slowly against it
   initial begin : ring_clock
     #(ring_phase_ns);
     forever begin
       clk_ring = 1'b1;
+      ring_edge_time = $realtime;
       #(ring_period_ns / 2.0);
       clk_ring = 1'b0;
       #(ring_period_ns / 2.0);
@@ -708,6 +716,116 @@ module cck_rsse_tb;
     end
   endtask
 
+  // Outputs take their reset values as soon as a reset asserts, so they are checked before the next edge
+  // of the reset's clock. An assertion is judged only after two edges with the reset high, because from a
+  // random start the synchronizer may already be low and give the design no falling edge to act on.
+  localparam real RESET_CHECK_NS = 1.0;
+  localparam int RESET_SYNC_EDGES = 2;
+  logic [19:0] core_outputs;
+  logic [19:0] core_outputs_before = '0;
+  logic ring_dout_before = 1'b0;
+  int core_release_edges = 0;
+  int ring_release_edges = 0;
+
+  assign core_outputs = {chip_ready, tent_valid, tent_data, dec_valid, dec_data, dec_last};
+
+  // output values last seen outside reset
+  initial begin : output_history
+    forever begin
+      @(core_outputs or ring_dout);
+      if (rst_n) begin
+        core_outputs_before = core_outputs;
+      end
+      if (rst_ring_n) begin
+        ring_dout_before = ring_dout;
+      end
+    end
+  end
+
+  initial begin : core_release_count
+    forever begin
+      @(posedge clk);
+      core_release_edges = rst_n ? core_release_edges + 1 : 0;
+    end
+  end
+
+  initial begin : ring_release_count
+    forever begin
+      @(posedge clk_ring);
+      ring_release_edges = rst_ring_n ? ring_release_edges + 1 : 0;
+    end
+  end
+
+  function automatic string core_output_text(input logic [19:0] values);
+    return $sformatf("chip_ready %b, tent_valid %b, tent_data %h, dec_valid %b, dec_data %h, dec_last %b",
+                     values[19], values[18], values[17:10], values[9], values[8:1], values[0]);
+  endfunction
+
+  function automatic real reset_check_delay(input real gap);
+    if (gap <= 0.0) begin
+      return 0.0;
+    end
+    return gap > 2.0 * RESET_CHECK_NS ? RESET_CHECK_NS : gap / 2.0;
+  endfunction
+
+  initial begin : core_reset_check
+    real fall_time;
+    real delay;
+    forever begin
+      @(negedge rst_n);
+      fall_time = $realtime;
+      if (core_release_edges < RESET_SYNC_EDGES) begin
+        $display("rst_n asserted at %0.3f ns, %0d clk edges after its release, outputs not judged", fall_time,
+                 core_release_edges);
+      end else begin
+        delay = reset_check_delay(core_clock_stopped ? period_ns : edge_time + period_ns - fall_time);
+        if (delay == 0.0) begin
+          fail("rst_n asserted on a clk edge, so its reset values cannot be told from a clocked load");
+        end
+        #(delay);
+        if (edge_time >= fall_time) begin
+          fail($sformatf("a clk edge came within %0.3f ns of the rst_n assertion at %0.3f ns", delay, fall_time));
+        end
+        if (core_outputs !== '0) begin
+          fail($sformatf("%0.3f ns after rst_n asserted, before the next clk edge: %s, expected all 0", delay,
+                         core_output_text(core_outputs)));
+        end
+        $display("rst_n asserted at %0.3f ns with clk %s, outputs at reset values %0.3f ns later, from %s",
+                 fall_time, core_clock_stopped ? "stopped" : "running", delay,
+                 core_output_text(core_outputs_before));
+      end
+    end
+  end
+
+  initial begin : ring_reset_check
+    real fall_time;
+    real delay;
+    forever begin
+      @(negedge rst_ring_n);
+      fall_time = $realtime;
+      if (ring_release_edges < RESET_SYNC_EDGES) begin
+        $display("rst_ring_n asserted at %0.3f ns, %0d clk_ring edges after its release, ring_dout not judged",
+                 fall_time, ring_release_edges);
+      end else begin
+        delay = reset_check_delay(ring_edge_time + ring_period_ns - fall_time);
+        if (delay == 0.0) begin
+          fail("rst_ring_n asserted on a clk_ring edge, so its reset value cannot be told from a clocked load");
+        end
+        #(delay);
+        if (ring_edge_time >= fall_time) begin
+          fail($sformatf("a clk_ring edge came within %0.3f ns of the rst_ring_n assertion at %0.3f ns", delay,
+                         fall_time));
+        end
+        if (ring_dout !== 1'b0) begin
+          fail($sformatf("ring_dout %b %0.3f ns after rst_ring_n asserted, before a clk_ring edge, expected 0",
+                         ring_dout, delay));
+        end
+        $display("rst_ring_n asserted at %0.3f ns, ring_dout at its reset value %0.3f ns later, from %b", fall_time,
+                 delay, ring_dout_before);
+      end
+    end
+  end
+
   // ring register as far as known
   logic [7:0] held_config = RING_DEFAULT;
   logic [15:0] ring_model = {8'h00, RING_DEFAULT};
@@ -1012,14 +1130,23 @@ module cck_rsse_tb;
     wait (port_mode == PORT_CASE);
   endtask
 
-  task automatic assert_core_reset();
+  // with stop_clock the clock stays low from two periods before the assertion to two periods after
+  task automatic assert_core_reset(input bit stop_clock = 1'b0);
     @(cycle_done);
+    if (stop_clock) begin
+      core_clock_stopped = 1'b1;
+      #(2.0 * period_ns);
+    end
     $display("core reset in case cycle %0d after %0d ring updates", case_cycle, updates_since_ring_reset);
     rst_n = 1'b0;
     case_running = 1'b0;
     port_mode = PORT_RESET;
     hold_offer = next_transfer < transfer_count;
     held_transfer = in_record[next_transfer < transfer_count ? next_transfer : 0];
+    if (stop_clock) begin
+      #(2.0 * period_ns);
+      core_clock_stopped = 1'b0;
+    end
   endtask
 
   // both domains from reset, the first packet's values written while the core is held
@@ -1154,6 +1281,7 @@ module cck_rsse_tb;
   // acknowledge flag at 0 and at 1, next packet on the defaults
   task automatic run_reset_ring();
     int moment;
+    int last_decided;
     logic [15:0] word;
     load_case(RESET_CASE);
     if (packet_total < 2 || {2'b00, packet_config[1]} != RING_DEFAULT || packet_symbols[0] == 0
@@ -1187,7 +1315,18 @@ module cck_rsse_tb;
       if (round == 0) begin
         wait_case_cycle(int'(tent_record[tent_count - 1][47:16]) + 1);
         stop_ring_follower();
-        assert_core_reset();
+
+        // core reset with the clock stopped in the cycle of a packet's last decided symbol
+        @(cycle_done);
+        last_decided = dec_pointer;
+        while (last_decided < dec_count && !dec_record[last_decided][8]) begin
+          last_decided++;
+        end
+        if (last_decided == dec_count) begin
+          fail($sformatf("case %s has no packet's last decided symbol left for the core reset", case_name));
+        end
+        wait_case_cycle(int'(dec_record[last_decided][47:16]) - 1);
+        assert_core_reset(1'b1);
         wait_cycles(2);
         release_to_case(0);
         fork
@@ -1317,8 +1456,10 @@ module cck_rsse_tb;
       release_to_idle();
       crossing_trial(trial);
       start_case_from_idle();
+
+      // the next core reset comes in the cycle with tent_valid high for the third symbol
       if (trial < CROSSING_TRIALS - 1) begin
-        wait_case_cycle(int'(tent_record[2][47:16]) + 1);
+        wait_case_cycle(int'(tent_record[2][47:16]) - 1);
       end
     end
     wait_case_done();
