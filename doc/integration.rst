@@ -15,8 +15,8 @@ clock and time the block.
 
 The views are written from the routed database that the ECO stage leaves
 (flow of commit 62ff137). On that layout every timing check of sign-off
-passes, with a setup slack of 0.166 ns and a hold slack of 0.058 ns (the
-sign-off run recorded in run record *Routed ECO*). The block is not yet signed
+passes, with a setup slack of 0.166 ns and a hold slack of 0.058 ns (run
+record *Second whole sign-off run*). The block is not yet signed
 off, and the README lists what remains open. Figures below come from ``make
 views`` of commit 0aec2d7 on that layout unless another run is named.
 
@@ -106,8 +106,8 @@ block has no ring. The chip's TopMetal2 grid connects to the TopMetal1 straps
 through vias wherever they cross.
 
 With the supply pins as sources the block's own static drop is 0.13% on
-``VDD`` and 0.11% on ``VSS`` (the sign-off run recorded in run record *Routed
-ECO*, layout of commit 62ff137). The chip's drop down to the pins adds to
+``VDD`` and 0.11% on ``VSS`` (run record *Second whole sign-off run*, layout
+of commit 62ff137). The chip's drop down to the pins adds to
 these, and the sum must stay within 3% on each rail.
 
 Clocks

@@ -20,6 +20,7 @@ two lanes, 15351a9  placement  +0.154    0.000     -0.654     826 crowded edges,
 1fbc2ce             sign-off   -0.021    -0.039    +0.061     -                                  0    2.52 mm2   first_signoff_run.rst
 62ff137 (ECO)       route      +0.098    0.000     +0.006     -                                  0    2.52 mm2   routed_eco.rst
 62ff137 (ECO)       slack      +0.166    0.000     +0.058     -                                  -    2.52 mm2   routed_eco.rst
+1ffe060             sign-off   +0.166    0.000     +0.058     -                                  0    2.52 mm2   second_signoff_run.rst
 ==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
 Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs* and
