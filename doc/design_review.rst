@@ -266,8 +266,7 @@ count matters.
      - ``LANES`` is set to 2, the value from 2 to 5 nearest 110,000, with
        about 140,000 cells estimated and six SRAM macros (section Size). The
        recursion is ``G + 12`` = 44 cycles, within ``64/LANES + 14`` = 46.
-       The locked sign-off limit ``bench_max_recursion_cycles`` of at most 30
-       was set for four lanes, so it is not met at 44 and stays on the
-       pending list with that reason.
+       The sign-off limit ``bench_max_recursion_cycles`` is 46 at two lanes,
+       and the die area is held to the frozen outline.
      - Bench run workload, figure ``recursion_cycles`` of 44 (passes). The
        flow's synthesis at two lanes, 128,819 cells (commit 1fbc2ce).

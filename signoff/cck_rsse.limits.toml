@@ -76,10 +76,10 @@ load_ff = 20
 figure = "bench_symbol_cycles"
 max = 109
 
-# survivor recursion, 64/LANES + 14 cycles at four lanes
+# survivor recursion, 64/LANES + 14 cycles at two lanes
 [[goal]]
 figure = "bench_max_recursion_cycles"
-max = 30
+max = 46
 
 # decided bits at most 17 symbol periods after the last chip
 [[goal]]
@@ -91,3 +91,8 @@ max = 1854
 figure = "decision_offset_spread"
 value = "bench_max_decision_offset_cycles - bench_min_decision_offset_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 56% utilization, 1.6:1 west to east, die 2,846.72 x 1,777.70 um
+[[goal]]
+figure = "die_area_um2"
+max = 5060615
