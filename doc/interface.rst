@@ -444,12 +444,54 @@ handshake, and an update loads that copy into bits 15:8. When a copy and an
 update fall on the same edge of ``clk_ring``, the update loads either the
 previous or the new copy, whole.
 
+A handshake starts at a rising edge of ``clk`` at which the request flag
+toggles. The ring copies the holding register at the third rising edge of
+``clk_ring`` after that edge, and the core sees the acknowledge two rising
+edges of ``clk`` after the copy. The request flag, the holding register and
+the core's acknowledge synchronizer are cleared by ``rst_ring_n`` and kept
+through ``rst_n``. The core starts no handshake while it is in reset, and
+starts one at the fourth rising edge of ``clk`` after the release of
+``rst_n``, or as soon as an open handshake has been acknowledged.
+
+The ring's copy after a reset is as follows, with both clocks running from the
+release on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - ring's copy of the status
+   * - ``rst_n`` alone
+     - From the assertion until the first handshake after the release, the
+       copy holds its value, or takes the holding register's value by a
+       handshake that was open at the assertion. That value is a status that
+       the core held before the reset. The first handshake after the release
+       brings the cleared status (``late`` 0, ``packets`` 0), and the copy
+       holds it from the eighth rising edge of ``clk_ring`` after the
+       release at the latest.
+   * - ``rst_ring_n`` alone
+     - 0 from the assertion. A handshake open at the assertion is lost. The
+       core sends its status again after the release, and the copy holds the
+       core's status from the sixth rising edge of ``clk_ring`` after the
+       release at the latest.
+   * - both
+     - 0 from the first assertion, and 0 after both releases, since the
+       cleared status is 0.
+
+A core reset asserted within a setup time of the ``clk`` edge at which a
+handshake starts can leave the holding register with bits from before and
+after the reset, as at any register that samples a value while its reset
+asserts. The ring may then read that value until the first handshake after the
+release.
+
 Resets
 ======
 
 Each reset asserts asynchronously and is released through a two-stage reset
-synchronizer on its own clock. Both clocks must run while either reset is
-released.
+synchronizer on its own clock, and ``rst_ring_n`` also through one on ``clk``
+for the core's side of the status handshake. Both clocks must run while either
+reset is released.
 
 .. list-table::
    :header-rows: 1
@@ -502,10 +544,10 @@ order of the two releases is free.
      - Restarted after the release, ``chip_ready`` low until accepted.
      - Restarted, and the reset values are accepted.
    * - status handshake
-     - The core's status is cleared. The ring keeps its copy until a
-       handshake brings the cleared status.
-     - The ring's copy is cleared to 0, and the core's status returns with a
-       later handshake.
+     - Completed with the value that the core held. The core's status is
+       cleared, and the first handshake after the release brings it.
+     - Lost. The ring's copy is cleared to 0, and the core's status returns
+       with the first handshake after the release.
 
 Requests that meet
 ==================

@@ -406,10 +406,17 @@ request differs from its acknowledge flag, and then sets the acknowledge flag to
 the request. The core synchronizes the acknowledge and changes the holding
 register only when the two flags agree. The ring therefore always holds one
 consistent status, never older than one handshake. A handshake starts whenever
-the status differs from the holding register and no request is open. Both status
-fields are cleared only by ``rst_n``. A core reset that lands on the ring edge
-that copies the holding register can leave one mixed value in the ring, which the
-next handshake replaces.
+the status differs from the holding register and no request is open, and once
+after each reset. Both status fields are cleared only by ``rst_n``.
+
+The request flag, the acknowledge synchronizer and the holding register are
+cleared by ``rst_ring_n``, through a reset synchronizer of their own on
+``clk``, and not by ``rst_n``. A core reset therefore never changes the value
+that the ring may be copying, and a handshake that is open at the assertion
+ends with the status that the core held before it. The core starts no
+handshake while it is in reset, and sends its cleared status by an ordinary
+handshake after the release. The interface document gives what the ring reads
+after each reset.
 
 Clocks, resets and modes
 ========================
@@ -422,8 +429,9 @@ clk_ring   clk_ring  25 MHz, asynchronous         ring registers
 =========  ========  ===========================  ===================
 
 Each domain has an active-low reset that asserts asynchronously and is released
-through a two-stage reset synchronizer on its own clock. Both clocks must run
-while a reset is released.
+through a two-stage reset synchronizer on its own clock. ``rst_ring_n`` has a
+second synchronizer on ``clk`` for the status sender (section Status to the
+ring). Both clocks must run while a reset is released.
 
 =============  ====================  ==========================================
 reset          minimum length        effect
@@ -574,6 +582,28 @@ cycles, so a window spans 103 symbol periods and the two builds between the
 packets. Symbol 16 is the first whose traceback starts, so every unit works in
 the window. In the idle workload both resets have been released, the ring holds
 the values of 5.5 Mb/s, both clocks run and no chip is offered.
+
+The ratios rest on the clock gates. The table gives the gated clocks of each
+unit in the two reduced workloads, over the windows above. A gated clock that
+stops has no rising edge in the window. A gate held open where the table stops
+it changes no output, so only these edge counts and the power show it.
+
+=============================  ===============  ================================
+gated clocks                   idle             5.5 Mb/s
+=============================  ===============  ================================
+every gate of every unit, in   stop             as below
+the core and in the ring
+``acs_bank`` quarter 0         stop             run in the survivor stream
+``acs_bank`` quarters 1 to 3   stop             one edge at each survivor update
+                                                and one at each packet start,
+                                                none in the stream
+``traceback`` unit gate        stop             run
+other unit gates               stop             run while their unit works
+=============================  ===============  ================================
+
+In idle only the registers outside every gate clock: the cycle counter
+``now``, the synchronizers and the registers of the two crossings. The gates of the ring open only for a ring access or a status
+handshake, and neither comes in the idle window.
 
 The idle power must be at most 15% of the full-load power and the 5.5 Mb/s
 power at most 40%. At least 90% of the flops must be behind a clock gate, which

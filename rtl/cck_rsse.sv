@@ -32,6 +32,7 @@ module cck_rsse #(
 
   logic         reset_n;
   logic         ring_reset_n;
+  logic         status_reset_n;
 
   logic         cfg_rate;
   logic [1:0]   cfg_in_shift;
@@ -85,6 +86,15 @@ module cck_rsse #(
     .reset_n(ring_reset_n)
   );
 
+  // The status sender on clk follows the ring's reset, not the core's, so that a core reset
+  // never changes the value that the ring may be copying (review R21).
+  reset_sync u_reset_sync_status (
+    .clk(clk),
+    .reset_port_n(rst_ring_n),
+    .test_mode(test_mode),
+    .reset_n(status_reset_n)
+  );
+
   // west edge
   chip_input #(
     .LANES(LANES)
@@ -126,6 +136,7 @@ module cck_rsse #(
     .reset_n(reset_n),
     .clk_ring(clk_ring),
     .ring_reset_n(ring_reset_n),
+    .status_reset_n(status_reset_n),
     .test_enable(scan_en),
     .ring_din(ring_din),
     .ring_shift(ring_shift),

@@ -3,6 +3,7 @@ module config_ring (
   input  logic       reset_n,
   input  logic       clk_ring,
   input  logic       ring_reset_n,
+  input  logic       status_reset_n,
   input  logic       test_enable,
 
   input  logic       ring_din,
@@ -153,7 +154,7 @@ module config_ring (
 
   sync_cell u_acknowledge_sync (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(status_reset_n),
     .data_in(acknowledge),
     .data_out(acknowledge_core)
   );
@@ -233,16 +234,25 @@ module config_ring (
   end
 
   // status handshake, core side
-  // After either reset the status is sent again, so the ring never keeps a value from before it.
-  assign send = (request == acknowledge_core) & (resend | (status != status_hold));
+  // The request, the acknowledge and the holding register are cleared by the ring's reset alone,
+  // so a core reset leaves an open handshake to finish with the value that the core held. After
+  // either reset the status is sent again once the core runs, so the ring never keeps a value from
+  // before it.
+  assign send = out_of_reset & (request == acknowledge_core) & (resend | (status != status_hold));
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      request <= 1'b0;
       resend <= 1'b1;
     end else begin
-      request <= request ^ send;
       resend <= (changed & ring_live & !live_last) | (resend & !send);
+    end
+  end
+
+  always_ff @(posedge clk or negedge status_reset_n) begin
+    if (!status_reset_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= request ^ send;
     end
   end
 
@@ -253,8 +263,8 @@ module config_ring (
     .gated_clk(hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge hold_clk or negedge status_reset_n) begin
+    if (!status_reset_n) begin
       status_hold <= 8'd0;
     end else begin
       status_hold <= status;

@@ -52,7 +52,7 @@ extra_rules = false
 scheme = "reset"
 from = ["rst_n", "rst_ring_n"]
 modes = ["func"]
-reason = "outside resets, asserted asynchronously and released through a two-stage reset synchronizer on their own clock"
+reason = "outside resets, asserted asynchronously and released through a two-stage reset synchronizer on their own clock, and the ring reset also through one on clk for the status sender"
 
 [[crossing]]
 scheme = "synchroniser"
