@@ -18,41 +18,27 @@ power_test_idle = idle
 power_window_idle = idle
 
 .PHONY: power power-case
-.SECONDARY: $(foreach workload,$(POWER_WORKLOADS),$(POWER)/$(workload).window.saif)
+.INTERMEDIATE: $(foreach workload,$(POWER_WORKLOADS),$(POWER)/$(workload).vcd)
 
-$(POWER)/cells.v: $(CELL_LIBERTY)
+# The final netlist in the bench, one run a workload that dumps its window alone. Registers start from
+# random values, as in silicon, because registers that the 5.5 Mb/s and idle windows never load would
+# otherwise stay unknown and show no activity.
+$(POWER)/%.vcd: $(POWER_NETLIST) tb/$(POWER_TB).sv tb/cck_rsse_tb.sv $(SRAM_MODELS)
 	mkdir -p $(@D)
-	$(call cell_models,$<,$@)
-
-# the final netlist in the bench, writing the activity of every net
-$(POWER)/sim/$(POWER_TB): $(POWER_NETLIST) tb/$(POWER_TB).sv tb/cck_rsse_tb.sv $(POWER)/cells.v tb/clock_gate_model.v $(SRAM_MODELS)
-	mkdir -p $(@D)
-	$(call gate_activity_sim,$(@D),$(POWER_TB),$(POWER)) tb/$(POWER_TB).sv tb/cck_rsse_tb.sv $(POWER_NETLIST) \
-	  $(POWER)/cells.v tb/clock_gate_model.v $(SRAM_MODELS) > $(@D)_compile.log 2>&1 || (tail -20 $(@D)_compile.log; false)
-
-# activity from time 0 to the opening and to the close of a window, from the same seed
-$(POWER)/%.open.saif: $(POWER)/sim/$(POWER_TB)
-	$(call gate_run,$<,$(POWER_SEED)) +test=$(power_test_$*) +window=$(power_window_$*) +stop=open +activity=$@ \
-	  > $(POWER)/$*.open.log 2>&1 || (tail -20 $(POWER)/$*.open.log; false)
-	! grep -E "BENCH FAIL|ACTIVITY FAIL" $(POWER)/$*.open.log
-	grep "^ACTIVITY window $(power_window_$*) open at" $(POWER)/$*.open.log
-
-$(POWER)/%.close.saif: $(POWER)/sim/$(POWER_TB)
-	$(call gate_run,$<,$(POWER_SEED)) +test=$(power_test_$*) +window=$(power_window_$*) +stop=close +activity=$@ \
-	  > $(POWER)/$*.close.log 2>&1 || (tail -20 $(POWER)/$*.close.log; false)
-	! grep -E "BENCH FAIL|ACTIVITY FAIL" $(POWER)/$*.close.log
-	grep "^ACTIVITY window $(power_window_$*) closed at" $(POWER)/$*.close.log
-
-$(POWER)/%.window.saif: $(POWER)/%.open.saif $(POWER)/%.close.saif scripts/saif_window.py
-	python3 scripts/saif_window.py $(POWER)/$*.open.saif $(POWER)/$*.close.saif $@
+	$(call gate_sim_random,$(POWER_TB),$(POWER_SEED),$(CELL_MODELS)) tb/$(POWER_TB).sv tb/cck_rsse_tb.sv $(POWER_NETLIST) $(SRAM_MODELS) \
+	  +test=$(power_test_$*) +window=$(power_window_$*) +activity=$@ > $(POWER)/$*.log 2>&1 || (tail -20 $(POWER)/$*.log; false)
+	! grep -E "BENCH FAIL|ACTIVITY FAIL" $(POWER)/$*.log
+	grep "^ACTIVITY window $(power_window_$*) closed at" $(POWER)/$*.log
 
 # power of one window on the extracted netlist, after the window's bounds
-$(POWER)/%.power.txt: $(POWER)/%.window.saif $(POWER_NETLIST) $(POWER_SPEF) scripts/power.tcl $(CONSTRAINTS)
-	echo "workload $*" > $@
-	grep -h "^ACTIVITY window" $(POWER)/$*.close.log >> $@
+$(POWER)/%.power.txt: $(POWER)/%.vcd $(POWER_NETLIST) $(POWER_SPEF) scripts/power.tcl $(CONSTRAINTS)
+	rm -f $(POWER)/$*.report.txt
 	CELL_LIBERTY=$(CELL_LIBERTY) MACRO_LIBERTY="$(POWER_MACRO_LIBERTY)" NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
-	  POWER_SDC=$(POWER_SDC) SCOPE=$(POWER_TB)/bench/dut ACTIVITY=$< \
-	  $(power_analysis) scripts/power.tcl >> $@ 2> $(POWER)/$*.power.log || (cat $(POWER)/$*.power.log; false)
+	  POWER_SDC=$(POWER_SDC) SCOPE=$(POWER_TB)/bench/dut ACTIVITY=$< REPORT=$(POWER)/$*.report.txt \
+	  $(power_analysis) scripts/power.tcl > $(POWER)/$*.power.log 2>&1 || (tail -20 $(POWER)/$*.power.log; false)
+	echo "workload $*" > $@
+	grep -h "^ACTIVITY window" $(POWER)/$*.log >> $@
+	cat $(POWER)/$*.report.txt >> $@
 
 $(POWER)/gated_flops.txt: $(POWER_NETLIST) $(CELL_LIBERTY) scripts/gated_flops.py
 	mkdir -p $(@D)

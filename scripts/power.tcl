@@ -12,7 +12,7 @@ read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-read_saif -scope $::env(SCOPE) $::env(ACTIVITY)
+read_vcd -scope $::env(SCOPE) $::env(ACTIVITY)
 
-report_power -digits 6
-report_activity_annotation
+report_power -digits 6 > $::env(REPORT)
+report_activity_annotation >> $::env(REPORT)

@@ -4,7 +4,8 @@ import sys
 WORKLOADS = ("full", "half", "idle")
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 ALL_GROUPS = CELL_GROUPS + ("Macro", "Pad", "Total")
-ORIGINS = ("saif", "vcd", "input", "unannotated")
+FILE_ORIGINS = ("saif", "vcd")
+ORIGINS = FILE_ORIGINS + ("input", "unannotated")
 
 # limits of the specification, and the share of pins that the activity file must reach
 IDLE_LIMIT = 0.15
@@ -81,7 +82,7 @@ def read_workload(name, lines, period_ns):
     missing = [group for group in ALL_GROUPS if group not in groups]
     if missing:
         raise Failed(f"workload {name} has no {', '.join(missing)} row")
-    if "saif" not in origins or "unannotated" not in origins:
+    if not any(origin in origins for origin in FILE_ORIGINS) or "unannotated" not in origins:
         raise Failed(f"workload {name} has no annotation counts")
     if "open" not in window or "closed" not in window or window["closed"] <= window["open"]:
         raise Failed(f"workload {name} has no activity window")
@@ -95,7 +96,7 @@ def read_workload(name, lines, period_ns):
     return {
         "groups": groups,
         "cells": cells,
-        "annotated": origins["saif"] / pins,
+        "annotated": sum(origins.get(origin, 0) for origin in FILE_ORIGINS) / pins,
         "pins": pins,
         "window": window,
         "cycles": (window["closed"] - window["open"]) / period_ns,

@@ -8,7 +8,6 @@ KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-SHIFT_MODELS = $(SIM)/cells.v tb/clock_gate_model.v $(SRAM_MODELS)
 
 .PHONY: scan-shift scan-shift-case x-check x-check-case
 
@@ -21,16 +20,12 @@ $(SIM)/$(SCAN_STAGE).v: $(BUILD)/$(SCAN_STAGE).odb scripts/write_netlist.tcl
 $(SIM)/scan_chains.svh: $(SIM)/$(SCAN_STAGE).v scripts/scan_chains.py
 	python3 scripts/scan_chains.py $< $(SCAN_CHAINS) > $@ 2> $(SIM)/scan_chains.txt || (cat $(SIM)/scan_chains.txt; false)
 
-$(SIM)/cells.v: $(CELL_LIBERTY)
-	mkdir -p $(@D)
-	$(call cell_models,$<,$@)
+# scan shift through every chain, from an unknown state
+SHIFT_SOURCES = tb/scan_shift_tb.sv $(SRAM_MODELS)
 
-# scan shift through every chain
-$(SIM)/scan_shift/scan_shift_tb: $(SIM)/$(SCAN_STAGE).v $(SIM)/scan_chains.svh tb/scan_shift_tb.sv $(SHIFT_MODELS)
-	$(call gate_sim,$(@D),scan_shift_tb,$(SIM)) tb/scan_shift_tb.sv $< $(SHIFT_MODELS) > $(@D)_compile.log 2>&1 || (tail -20 $(@D)_compile.log; false)
-
-scan-shift: $(SIM)/scan_shift/scan_shift_tb
-	$(call gate_run,$<,$(SIM_SEED)) > $(SIM)/scan_shift.log 2>&1; status=$$?; cat $(SIM)/scan_shift.log; test $$status -eq 0
+scan-shift: $(SIM)/$(SCAN_STAGE).v $(SIM)/scan_chains.svh $(SHIFT_SOURCES)
+	$(call gate_sim,scan_shift_tb,$(SIM_SEED),$(CELL_MODELS),$(SIM)) $(SHIFT_SOURCES) $< > $(SIM)/scan_shift.log 2>&1; \
+	  status=$$?; cat $(SIM)/scan_shift.log; test $$status -eq 0
 	grep -q "^scan shift: all $(SCAN_CHAINS) chains passed" $(SIM)/scan_shift.log
 
 # the shift must fail on chain 5 alone when its input is crossed with chain 6's
@@ -38,11 +33,8 @@ $(SIM)/scan_case.v: $(SIM)/$(SCAN_STAGE).v tests/cases/scan_chain_crossed.sed
 	sed -f tests/cases/scan_chain_crossed.sed $< > $@
 	! cmp -s $< $@
 
-$(SIM)/scan_case/scan_shift_tb: $(SIM)/scan_case.v $(SIM)/scan_chains.svh tb/scan_shift_tb.sv $(SHIFT_MODELS)
-	$(call gate_sim,$(@D),scan_shift_tb,$(SIM)) tb/scan_shift_tb.sv $< $(SHIFT_MODELS) > $(@D)_compile.log 2>&1 || (tail -20 $(@D)_compile.log; false)
-
-scan-shift-case: $(SIM)/scan_case/scan_shift_tb
-	! $(call gate_run,$<,$(SIM_SEED)) > $(SIM)/scan_shift_case.log 2>&1
+scan-shift-case: $(SIM)/scan_case.v $(SIM)/scan_chains.svh $(SHIFT_SOURCES)
+	! $(call gate_sim,scan_shift_tb,$(SIM_SEED),$(CELL_MODELS),$(SIM)) $(SHIFT_SOURCES) $< > $(SIM)/scan_shift_case.log 2>&1
 	grep "^FAIL chain 5:" $(SIM)/scan_shift_case.log
 	test "$$(grep -c '^PASS chain' $(SIM)/scan_shift_case.log)" -eq $$(($(SCAN_CHAINS) - 1))
 
@@ -60,3 +52,4 @@ x-check-case: $(X_CHECK_SOURCES)
 	! $(call rtl_sim,reset_x_tb,$(SIM_SEED),$(CELL_MODELS)) $(X_CHECK_SOURCES) +core_reset_cycles=0 > $(SIM)/x_check_case.log 2>&1
 	grep "x-check: tent_valid is x" $(SIM)/x_check_case.log
 	grep "x-check FAIL" $(SIM)/x_check_case.log
+
