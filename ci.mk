@@ -3,7 +3,7 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: ci model-test cases-current function slack slack-case
 
 # every landing: model, sources and bench, then the flow as far as it is written
-ci: model-test cases-current function x-check x-check-case all check-floorplan-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power-case early
+ci: model-test cases-current function x-check x-check-case gating gating-case all check-floorplan-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power-case early
 
 model-test:
 	python3 model/test_model.py
@@ -30,5 +30,5 @@ slack-case:
 
 # outside CI: every stage from the sources, the whole sign-off run and the project's own checks
 .PHONY: signoff
-signoff: all slack scan-shift x-check equivalence views power
+signoff: all slack scan-shift x-check gating equivalence views power
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/full

@@ -447,7 +447,10 @@ previous or the new copy, whole.
 A handshake starts at a rising edge of ``clk`` at which the request flag
 toggles. The ring copies the holding register at the third rising edge of
 ``clk_ring`` after that edge, and the core sees the acknowledge two rising
-edges of ``clk`` after the copy. The request flag, the holding register and
+edges of ``clk`` after the copy. While ``rst_ring_n`` is low and until the
+second rising edge of ``clk_ring`` after its release, the ring's request
+synchronizer is held in reset, so a handshake that starts then is copied at
+the fifth rising edge after the release. The request flag, the holding register and
 the core's acknowledge synchronizer are cleared by ``rst_ring_n`` and kept
 through ``rst_n``. The core starts no handshake while it is in reset, and
 starts one at the fourth rising edge of ``clk`` after the release of

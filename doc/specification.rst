@@ -602,7 +602,10 @@ other unit gates               stop             run while their unit works
 =============================  ===============  ================================
 
 In idle only the registers outside every gate clock: the cycle counter
-``now``, the synchronizers and the registers of the two crossings. The gates of the ring open only for a ring access or a status
+``now``, the synchronizers and the registers of the two crossings. At
+5.5 Mb/s the coarse gate of lane 1 runs through the survivor stream, since
+the stream passes both lanes, while its finer gates stay shut because none of
+its survivors is valid at that rate. The gates of the ring open only for a ring access or a status
 handshake, and neither comes in the idle window.
 
 The idle power must be at most 15% of the full-load power and the 5.5 Mb/s

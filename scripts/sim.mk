@@ -53,3 +53,48 @@ x-check-case: $(X_CHECK_SOURCES)
 	grep "x-check: tent_valid is x" $(SIM)/x_check_case.log
 	grep "x-check FAIL" $(SIM)/x_check_case.log
 
+# rising edges of every clock gate in the idle and 5.5 Mb/s power windows, against the specification's table
+GATING_TB = tb/cck_rsse_tb.sv tb/cck_rsse_gating_tb.sv
+GATING_TESTS = idle workload55
+GATING_CASES = gating_traceback_gate_open gating_quarter2_gate_open gating_chip_input_gate_open
+
+.PHONY: gating gating-case
+
+gating: $(RTL_FILES) $(SRAM_MODELS) $(GATING_TB)
+	mkdir -p $(SIM)
+	for test in $(GATING_TESTS); do \
+	  log=$(SIM)/gating_$$test.log; \
+	  $(call rtl_sim,cck_rsse_gating_tb,$(SIM_SEED),$(CELL_MODELS)) $(RTL_FILES) $(SRAM_MODELS) $(GATING_TB) +test=$$test > $$log 2>&1; \
+	  status=$$?; grep -E "^GATING|BENCH" $$log; test $$status -eq 0 || exit 1; \
+	  ! grep -q "FAIL" $$log || exit 1; \
+	  grep -q "^GATING PASS $$test$$" $$log || exit 1; \
+	  grep -q "^BENCH PASS$$" $$log || exit 1; \
+	done
+
+# each case holds one gate enable at 1, and the check must fail on that gate alone in the windows listed
+gating_gate_gating_traceback_gate_open = u_traceback.u_unit_gate
+gating_windows_gating_traceback_gate_open = idle
+gating_gate_gating_quarter2_gate_open = u_acs_bank.gen_quarter[2].u_quarter_gate
+gating_windows_gating_quarter2_gate_open = idle workload55
+gating_gate_gating_chip_input_gate_open = u_chip_input.u_unit_gate
+gating_windows_gating_chip_input_gate_open = idle workload55
+
+$(SIM)/gating_case/%/changed: $(RTL_FILES) tests/cases/%.sed
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	for file in $(RTL_FILES); do sed -f tests/cases/$*.sed $$file > $(@D)/$$file; done
+	for file in $(RTL_FILES); do cmp -s $$file $(@D)/$$file || echo $$file; done > $@
+	test "$$(wc -l < $@)" -eq 1
+
+gating-case: $(foreach case,$(GATING_CASES),$(SIM)/gating_case/$(case)/changed) $(SRAM_MODELS) $(GATING_TB)
+	for case in $(GATING_CASES); do \
+	  folder=$(SIM)/gating_case/$$case; \
+	  for test in $(GATING_TESTS); do \
+	    $(call rtl_sim,cck_rsse_gating_tb,$(SIM_SEED),$(CELL_MODELS)) $(addprefix $$folder/,$(RTL_FILES)) $(SRAM_MODELS) $(GATING_TB) \
+	      +test=$$test > $$folder/$$test.log 2>&1; \
+	  done; \
+	done
+	$(foreach case,$(GATING_CASES),$(foreach test,$(gating_windows_$(case)), \
+	  grep -F "GATING FAIL $(test): $(gating_gate_$(case)) has" $(SIM)/gating_case/$(case)/$(test).log &&)) true
+	$(foreach case,$(GATING_CASES),$(foreach test,$(GATING_TESTS), \
+	  ! grep "GATING FAIL" $(SIM)/gating_case/$(case)/$(test).log | grep -vF "$(gating_gate_$(case)) has" &&)) true

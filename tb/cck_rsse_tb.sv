@@ -12,17 +12,32 @@ module cck_rsse_tb;
   localparam int QUIET_CYCLES = 64;
   localparam int STATUS_SETTLE = 100;
   localparam int LATE_LEAD = 150;
-  localparam int CROSSING_TRIALS = 8;
   localparam string RESET_CASE = "reset_traffic";
   localparam string RING_CASE = "ring_traffic";
   localparam string RESTART_CASE = "saturate";
   localparam int FIRST_READY_LIMIT = 60;
+  localparam int CORE_RESET_CYCLES = 2;
   localparam logic [7:0] RING_DEFAULT = 8'h2a;
   localparam real WATCHDOG_NS = 1.5e6;
   localparam int WINDOW_FIRST_SYMBOL = 16;
   localparam int IDLE_SETTLE = 64;
   localparam int IDLE_CYCLES = 3000;
   localparam logic [7:0] IDLE_CONFIG = 8'h2b;
+  localparam string HANDSHAKE_CASE = "ring_traffic";
+  localparam int HANDSHAKE_PACKET = 1;
+  localparam string CLEARED_CASE = "short";
+  localparam int HANDSHAKE_CYCLES = 25;
+  localparam int RING_HANDSHAKE_CYCLES = 48;
+  localparam int FOLLOWER_STOP_LEAD = 60;
+  localparam int CORE_COPY_EDGES = 8;
+  localparam int RING_COPY_EDGES = 6;
+  localparam int RING_FIRST_UPDATE_EDGE = 3;
+  localparam int UPDATE_FIRST_DELAY = -2;
+  localparam int UPDATE_LAST_DELAY = 12;
+  localparam int CONFIG_TENTS = 2;
+  localparam string OTHER_CASE = "margins";
+  localparam real LATE_RING_EDGE_NS = 30.0;
+  localparam real EARLY_RING_EDGE_NS = 1.5;
 
   typedef enum int {
     PORT_OFF,
@@ -38,6 +53,12 @@ module cck_rsse_tb;
     RING_LATE,
     RING_ALTERNATE
   } ring_mode_t;
+
+  typedef enum int {
+    RESET_CORE,
+    RESET_RING,
+    RESET_BOTH
+  } reset_kind_t;
 
   // clocks
   real period_ns = 6.666;
@@ -64,12 +85,21 @@ module cck_rsse_tb;
 
   real ring_edge_time = 0.0;
 
+  // a stopped ring clock stays low and keeps its phase, so its next edge comes at a known time
+  bit ring_clock_stopped = 1'b0;
+  real ring_phase_time = 0.0;
+  int ring_edges = 0;
+
   // the ring edges start 2.9 ns after a core edge and drift slowly against it
   initial begin : ring_clock
     #(ring_phase_ns);
     forever begin
-      clk_ring = 1'b1;
-      ring_edge_time = $realtime;
+      ring_phase_time = $realtime;
+      clk_ring = !ring_clock_stopped;
+      if (clk_ring) begin
+        ring_edge_time = $realtime;
+        ring_edges++;
+      end
       #(ring_period_ns / 2.0);
       clk_ring = 1'b0;
       #(ring_period_ns / 2.0);
@@ -807,7 +837,7 @@ module cck_rsse_tb;
         $display("rst_ring_n asserted at %0.3f ns, %0d clk_ring edges after its release, ring_dout not judged",
                  fall_time, ring_release_edges);
       end else begin
-        delay = reset_check_delay(ring_edge_time + ring_period_ns - fall_time);
+        delay = reset_check_delay(ring_clock_stopped ? ring_period_ns : ring_edge_time + ring_period_ns - fall_time);
         if (delay == 0.0) begin
           fail("rst_ring_n asserted on a clk_ring edge, so its reset value cannot be told from a clocked load");
         end
@@ -820,8 +850,8 @@ module cck_rsse_tb;
           fail($sformatf("ring_dout %b %0.3f ns after rst_ring_n asserted, before a clk_ring edge, expected 0",
                          ring_dout, delay));
         end
-        $display("rst_ring_n asserted at %0.3f ns, ring_dout at its reset value %0.3f ns later, from %b", fall_time,
-                 delay, ring_dout_before);
+        $display("rst_ring_n asserted at %0.3f ns with clk_ring %s, ring_dout at its reset value %0.3f ns later, from %b",
+                 fall_time, ring_clock_stopped ? "stopped" : "running", delay, ring_dout_before);
       end
     end
   end
@@ -896,14 +926,35 @@ module cck_rsse_tb;
   endtask
 
   // ring reset of minimum length
+  bit ring_reset_active = 1'b0;
+
   task automatic ring_reset_pulse(input bit check_contents);
+    ring_reset_active = 1'b1;
     rst_ring_n = 1'b0;
     #(2.0 * ring_period_ns);
+    ring_reset_release(check_contents);
+  endtask
+
+  function automatic void ring_reset_release(input bit check_contents);
     rst_ring_n = 1'b1;
     held_config = RING_DEFAULT;
     ring_model = {8'h00, RING_DEFAULT};
     ring_known = check_contents ? 16'hffff : 16'h0000;
     updates_since_ring_reset = 0;
+    ring_reset_active = 1'b0;
+  endfunction
+
+  // update at the given rising clk_ring edge from now, counting the next one as the first, then the
+  // status shifted out
+  task automatic ring_read_copy(input int edge_number, output logic [7:0] status);
+    logic [15:0] word;
+    repeat (edge_number - 1) @(posedge clk_ring);
+    if (clk_ring) begin
+      @(negedge clk_ring);
+    end
+    ring_update_now();
+    ring_transfer({8'h00, held_config}, word);
+    status = word[15:8];
   endtask
 
   task automatic follower_wait(input int cycle, output bit stopped);
@@ -1099,11 +1150,12 @@ module cck_rsse_tb;
     wait (port_mode == PORT_CASE);
   endtask
 
-  // a chip offered from the release on must be taken, and discarded, at the seventh edge
-  task automatic release_to_idle();
+  // a chip offered from the release on must be taken, and discarded, in the first ready cycle, which is
+  // the seventh edge unless a ring update or ring reset is in flight
+  task automatic release_to_idle(input int limit = 7);
     @(cycle_done);
     probe_chip = 1'b1;
-    first_ready_limit = 7;
+    first_ready_limit = limit;
     rst_n = 1'b1;
     release_edge = edge_count;
     port_mode = PORT_WAIT_FIRST_READY;
@@ -1111,9 +1163,9 @@ module cck_rsse_tb;
   endtask
 
   // the case's first transfer is offered from the release on and taken in the first ready cycle
-  task automatic release_to_first_ready(input int limit);
+  task automatic release_to_first_ready(input int limit, input int start_cycle = 0);
     @(cycle_done);
-    case_start_cycle = 0;
+    case_start_cycle = start_cycle;
     probe_chip = 1'b0;
     first_ready_limit = limit;
     rst_n = 1'b1;
@@ -1133,6 +1185,11 @@ module cck_rsse_tb;
   // with stop_clock the clock stays low from two periods before the assertion to two periods after
   task automatic assert_core_reset(input bit stop_clock = 1'b0);
     @(cycle_done);
+    core_reset_now(stop_clock);
+  endtask
+
+  // asserted in a cycle_done, after the cycle's checks, so the reset covers the rest of that cycle
+  task automatic core_reset_now(input bit stop_clock = 1'b0);
     if (stop_clock) begin
       core_clock_stopped = 1'b1;
       #(2.0 * period_ns);
@@ -1231,6 +1288,7 @@ module cck_rsse_tb;
   task automatic run_reset_core();
     int stop;
     int start_cycle;
+    int first_new;
     logic [7:0] restart_values;
     load_case(RESTART_CASE);
     restart_values = first_config();
@@ -1251,7 +1309,7 @@ module cck_rsse_tb;
     wait_case_cycle(stop);
     for (int round = 0; round < 2; round++) begin
       assert_core_reset();
-      wait_cycles(2);
+      wait_cycles(CORE_RESET_CYCLES - 1);
       load_case(RESTART_CASE);
       release_to_case(start_cycle);
       if (round == 0) begin
@@ -1275,6 +1333,16 @@ module cck_rsse_tb;
     wait_case_done();
     wait (!ring_busy);
     read_and_check_status();
+
+    core_reset_update_sweep();
+    first_new = -1;
+    for (int offset = 0; offset < HANDSHAKE_CYCLES; offset++) begin
+      core_reset_in_handshake(offset, first_new);
+    end
+    if (first_new < 0) begin
+      fail("no core reset of the sweep came after the ring's copy took the new count");
+    end
+    $display("the ring kept the new count from a core reset in cycle %0d after the packet's end on", first_new);
   endtask
 
   // ring resets in mid-traffic after odd and even update counts and with the status handshake's
@@ -1283,6 +1351,11 @@ module cck_rsse_tb;
     int moment;
     int last_decided;
     logic [15:0] word;
+    logic [7:0] expected;
+    logic [7:0] status;
+    real first_edge [2];
+    first_edge[0] = EARLY_RING_EDGE_NS;
+    first_edge[1] = LATE_RING_EDGE_NS;
     load_case(RESET_CASE);
     if (packet_total < 2 || {2'b00, packet_config[1]} != RING_DEFAULT || packet_symbols[0] == 0
         || packet_end[1] < 0) begin
@@ -1303,8 +1376,12 @@ module cck_rsse_tb;
       end
       $display("ring reset in case cycle %0d after %0d ring updates", cycle_at($realtime),
                updates_since_ring_reset);
-      @(negedge clk_ring);
-      ring_reset_pulse(1'b1);
+      if (round == 0) begin
+        @(negedge clk_ring);
+        ring_reset_pulse(1'b1);
+      end else begin
+        ring_reset_stopped(LATE_RING_EDGE_NS);
+      end
       repeat (3) @(negedge clk_ring);
       ring_transfer(ring_model, word);
       ring_unlock();
@@ -1327,20 +1404,35 @@ module cck_rsse_tb;
         end
         wait_case_cycle(int'(dec_record[last_decided][47:16]) - 1);
         assert_core_reset(1'b1);
-        wait_cycles(2);
+        wait_cycles(CORE_RESET_CYCLES - 1);
         release_to_case(0);
         fork
           ring_follow(RING_LATE, 1'b0, 1'b0);
         join_none
 
-        // after the last packet has ended, so the status is not zero and the third handshake since the
-        // core reset has left the acknowledge flag at 1
-        moment = int'(accept_record[transfer_count - 1]) + STATUS_SETTLE;
+        // After the first packet has ended, so the status is not zero. The handshake after the core reset
+        // and the one for the packet leave the acknowledge flag at 1, and this reset comes with clk_ring
+        // stopped, which then runs again only well after the release.
+        moment = int'(accept_record[packet_end[0]]) + STATUS_SETTLE;
       end
     end
     wait_case_done();
     wait (!ring_busy);
     read_and_check_status();
+
+    expected = case_final_status();
+    for (int offset = 1; offset <= RING_HANDSHAKE_CYCLES; offset++) begin
+      ring_reset_in_handshake(offset, expected);
+    end
+    foreach (first_edge[i]) begin
+      ring_lock();
+      ring_reset_stopped(first_edge[i]);
+      ring_read_copy(RING_COPY_EDGES + 1, status);
+      if (status !== expected) begin
+        fail($sformatf("status %h after a ring reset with clk_ring stopped, expected %h", status, expected));
+      end
+      ring_unlock();
+    end
   endtask
 
   // The ring reset may still be crossing when the core leaves reset, so the case starts in whichever
@@ -1372,7 +1464,7 @@ module cck_rsse_tb;
         rst_ring_n = 1'b1;
       end
     join_none
-    wait_cycles(2);
+    wait_cycles(CORE_RESET_CYCLES - 1);
     held_config = RING_DEFAULT;
     ring_model = {8'h00, RING_DEFAULT};
     ring_known = 16'hffff;
@@ -1385,6 +1477,12 @@ module cck_rsse_tb;
     wait_case_done();
     wait (!ring_busy);
     read_and_check_status();
+
+    both_resets_update_sweep();
+    for (int offset = 0; offset < HANDSHAKE_CYCLES; offset++) begin
+      both_resets_in_handshake(offset);
+    end
+    both_resets_stopped();
   endtask
 
   // ring updates near packet starts, spare bits set, status as packets leave
@@ -1412,30 +1510,16 @@ module cck_rsse_tb;
     read_and_check_status();
   endtask
 
-  // ring reset in core cycle `delay` of an update's crossing
+  // Ring reset in core cycle `delay` of an update's crossing. With an even delay the update is the second
+  // since the last ring reset, so the reset leaves the update flag where it was.
   task automatic crossing_trial(input int delay);
-    logic [15:0] word;
     real update_time;
-    real cycle_start;
-    real target;
     ring_lock();
-    ring_transfer({8'h00, ~RING_DEFAULT}, word);
-    @(negedge clk_ring);
-    ring_upd = 1'b1;
-    update_time = $realtime + ring_period_ns / 2.0;
-    #(ring_period_ns / 2.0 + 0.1);
-    ring_upd = 1'b0;
-    cycle_start = edge_time;
-    while (cycle_start > update_time) begin
-      cycle_start -= period_ns;
+    if (delay % 2 == 0) begin
+      ring_write(~RING_DEFAULT);
     end
-    target = cycle_start + (real'(delay) + 0.5) * period_ns;
-    if (target > $realtime) begin
-      #(target - $realtime);
-    end
-    $display("ring reset %0.3f ns after an update edge, in core cycle %0d of its crossing",
-             $realtime - update_time, delay);
-    ring_reset_pulse(1'b0);
+    update_with_reset(~RING_DEFAULT, delay, RESET_RING, update_time);
+    wait (!ring_reset_active);
     repeat (2) @(negedge clk_ring);
     ring_unlock();
     wait_cycles(RING_WINDOW + 2);
@@ -1448,23 +1532,404 @@ module cck_rsse_tb;
       fail($sformatf("case %s must start with a packet of 3 symbols on the ring defaults", case_name));
     end
     reset_both_domains(RING_DEFAULT);
-    for (int trial = 0; trial < CROSSING_TRIALS; trial++) begin
-      if (trial > 0) begin
+    for (int delay = UPDATE_FIRST_DELAY; delay <= UPDATE_LAST_DELAY; delay++) begin
+      if (delay > UPDATE_FIRST_DELAY) begin
         assert_core_reset();
-        wait_cycles(2);
+        wait_cycles(CORE_RESET_CYCLES - 1);
       end
       release_to_idle();
-      crossing_trial(trial);
+      crossing_trial(delay);
       start_case_from_idle();
 
       // the next core reset comes in the cycle with tent_valid high for the third symbol
-      if (trial < CROSSING_TRIALS - 1) begin
+      if (delay < UPDATE_LAST_DELAY) begin
         wait_case_cycle(int'(tent_record[2][47:16]) - 1);
       end
     end
     wait_case_done();
     read_and_check_status();
   endtask
+
+  // resets in a status handshake and in a configuration update
+
+  function automatic int packets_before(input int packet);
+    int count;
+    count = 0;
+    for (int p = 0; p < packet; p++) begin
+      if (packet_symbols[p] > 0 && packet_end[p] >= 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [7:0] case_final_status();
+    return {case_has_late_symbol(), 7'(packets_before(packet_total))};
+  endfunction
+
+  function automatic int first_counted_packet();
+    for (int p = 0; p < packet_total; p++) begin
+      if (packet_symbols[p] > 0 && packet_end[p] >= 0) begin
+        return p;
+      end
+    end
+    return -1;
+  endfunction
+
+  // the case in progress stops being checked, for a restart from both resets
+  task automatic leave_case();
+    port_mode = PORT_OFF;
+    case_running = 1'b0;
+  endtask
+
+  // The ring takes `values` at an update edge, and the reset asserts in core cycle `delay` of its crossing,
+  // counted from the cycle in which the update edge falls: the ring reset in the middle of that cycle, the
+  // core reset after its checks. The caller holds the ring and releases the core reset.
+  task automatic update_with_reset(input logic [7:0] values, input int delay, input reset_kind_t kind,
+                                   output real update_time);
+    logic [15:0] word;
+    real update_cycle;
+    ring_transfer({8'h00, values}, word);
+    @(negedge clk_ring);
+    ring_upd = 1'b1;
+    update_time = $realtime + ring_period_ns / 2.0;
+    update_cycle = edge_time;
+    while (update_cycle + period_ns <= update_time) begin
+      update_cycle += period_ns;
+    end
+    fork
+      begin
+        #(update_time + 0.1 - $realtime);
+        ring_upd = 1'b0;
+      end
+    join_none
+    held_config = values;
+    ring_known = 16'h00ff;
+    updates_since_ring_reset++;
+    if (kind == RESET_RING) begin
+      #(update_cycle + (real'(delay) + 0.5) * period_ns - $realtime);
+    end else begin
+      do begin
+        @(cycle_done);
+      end while (edge_time < update_cycle + real'(delay) * period_ns - 0.001);
+    end
+    $display("%s reset in core cycle %0d of the crossing of an update to %h, %0.3f ns from the update edge",
+             kind == RESET_CORE ? "core" : (kind == RESET_RING ? "ring" : "core and ring"), delay, values,
+             $realtime - update_time);
+    if (kind != RESET_RING) begin
+      core_reset_now();
+    end
+    if (kind != RESET_CORE) begin
+      fork
+        ring_reset_pulse(1'b1);
+      join_none
+      #0;
+    end
+  endtask
+
+  // rst_n alone in each cycle of an update's crossing: the ring keeps the update and the next packet uses
+  // it. chip_ready rises at the seventh edge when the update came before the release, else later. These two
+  // cases alternate because the first symbols of each decode otherwise on the other's values, which is not
+  // so for most pairs of cases.
+  task automatic core_reset_update_sweep();
+    logic [7:0] values [2];
+    string names [2];
+    real update_time;
+    int limit;
+    names[0] = OTHER_CASE;
+    names[1] = RESTART_CASE;
+    for (int i = 0; i < 2; i++) begin
+      load_case(names[i]);
+      values[i] = first_config();
+    end
+    if (values[0] == values[1]) begin
+      fail($sformatf("cases %s and %s start on the same ring values", names[0], names[1]));
+    end
+    for (int delay = UPDATE_FIRST_DELAY; delay <= UPDATE_LAST_DELAY; delay++) begin
+      int pick;
+      pick = (delay - UPDATE_FIRST_DELAY) % 2;
+      ring_lock();
+      update_with_reset(values[pick], delay, RESET_CORE, update_time);
+      ring_unlock();
+      load_case(names[pick]);
+      wait_cycles(CORE_RESET_CYCLES - 1);
+      limit = update_time < $realtime + period_ns ? 7 : FIRST_READY_LIMIT;
+      release_to_first_ready(limit, int'(in_record[0][63:32]));
+      wait_case_cycle(int'(tent_record[CONFIG_TENTS - 1][47:16]));
+    end
+    assert_core_reset();
+    wait_cycles(CORE_RESET_CYCLES - 1);
+    release_to_idle();
+  endtask
+
+  // rst_ring_n and rst_n together in each cycle of an update's crossing: the next packet uses the
+  // ring's reset values
+  task automatic both_resets_update_sweep();
+    real update_time;
+    load_case(RESET_CASE);
+    if (first_config() != RING_DEFAULT) begin
+      fail($sformatf("case %s must start on the ring defaults", case_name));
+    end
+    for (int delay = UPDATE_FIRST_DELAY; delay <= UPDATE_LAST_DELAY; delay++) begin
+      ring_lock();
+      update_with_reset(~RING_DEFAULT, delay, RESET_BOTH, update_time);
+      load_case(RESET_CASE);
+      wait_cycles(CORE_RESET_CYCLES - 1);
+      release_to_first_ready(FIRST_READY_LIMIT);
+      wait (!ring_reset_active);
+      ring_unlock();
+      wait_case_cycle(int'(tent_record[CONFIG_TENTS - 1][47:16]));
+    end
+    assert_core_reset();
+    wait_cycles(CORE_RESET_CYCLES - 1);
+    release_to_idle();
+  endtask
+
+  // rst_n in cycle `offset` after the transfer that ends a packet, while the ring's copy holds the count
+  // before it. Until the handshake after the release the ring reads a status that the core held before the
+  // reset, the count before the packet or the one with it, and from the eighth clk_ring edge after the
+  // release the cleared status.
+  task automatic core_reset_in_handshake(input int offset, inout int first_new);
+    int end_cycle;
+    int count_before;
+    int release_edges;
+    logic [7:0] status;
+    load_case(HANDSHAKE_CASE);
+    count_before = packets_before(HANDSHAKE_PACKET);
+    if (count_before == 0 || packet_symbols[HANDSHAKE_PACKET] == 0 || packet_end[HANDSHAKE_PACKET] < 0) begin
+      fail($sformatf("case %s needs a counted packet before packet %0d, which must end with a symbol", case_name,
+                     HANDSHAKE_PACKET));
+    end
+    end_cycle = int'(accept_record[packet_end[HANDSHAKE_PACKET]]);
+    leave_case();
+    start_from_reset(first_config());
+    fork
+      ring_follow(RING_EARLY, 1'b0, 1'b0);
+    join_none
+    wait_case_cycle(end_cycle - FOLLOWER_STOP_LEAD);
+    stop_ring_follower();
+    wait_case_cycle(end_cycle + offset);
+    core_reset_now();
+    fork
+      begin
+        wait_cycles(CORE_RESET_CYCLES - 1);
+        release_to_idle();
+      end
+    join_none
+
+    // The update comes after chip_ready has risen, since an update before would restart the capture, and
+    // at the last clk_ring edge that surely precedes the copy of the handshake that starts at the fourth
+    // clk edge after the release.
+    ring_lock();
+    wait (rst_n === 1'b1);
+    release_edges = ring_edges;
+    #(9.5 * period_ns);
+    ring_read_copy(1, status);
+    $display("rst_n in cycle %0d after the end of packet %0d: the ring reads status %h, %0d before the packet",
+             offset, HANDSHAKE_PACKET, status, count_before);
+    if (status != 8'(count_before) && status != 8'(count_before + 1)) begin
+      fail($sformatf("status %h after rst_n in cycle %0d after the end of packet %0d, expected %h or %h", status,
+                     offset, HANDSHAKE_PACKET, 8'(count_before), 8'(count_before + 1)));
+    end
+    if (offset == 0 && status != 8'(count_before)) begin
+      fail("the packet counts although rst_n asserted in the cycle of the transfer that ends it");
+    end
+    if (first_new >= 0 && status == 8'(count_before)) begin
+      fail($sformatf("status %h after rst_n in cycle %0d, while a reset in cycle %0d left the new count", status,
+                     offset, first_new));
+    end
+    if (first_new < 0 && status == 8'(count_before + 1)) begin
+      first_new = offset;
+    end
+
+    while (ring_edges < release_edges + CORE_COPY_EDGES) begin
+      @(posedge clk_ring);
+    end
+    ring_read_copy(1, status);
+    if (status !== 8'd0) begin
+      fail($sformatf("status %h from the eighth clk_ring edge after the rst_n release, expected the cleared status",
+                     status));
+    end
+    ring_unlock();
+    wait (port_mode == PORT_IDLE);
+  endtask
+
+  // rst_n and rst_ring_n together in cycle `offset` after the transfer that ends a packet: the ring reads 0
+  // from the assertion on, through the end of the handshake that was open and after both releases
+  task automatic both_resets_in_handshake(input int offset);
+    int packet;
+    int end_cycle;
+    logic [7:0] status;
+    load_case(CLEARED_CASE);
+    packet = first_counted_packet();
+    if (packet < 0) begin
+      fail($sformatf("case %s has no packet that ends with a symbol", case_name));
+    end
+    end_cycle = int'(accept_record[packet_end[packet]]);
+    leave_case();
+    start_from_reset(first_config());
+    wait_case_cycle(end_cycle + offset);
+    ring_lock();
+    core_reset_now();
+    fork
+      begin
+        wait_cycles(CORE_RESET_CYCLES - 1);
+        release_to_idle(FIRST_READY_LIMIT);
+      end
+    join_none
+    ring_reset_pulse(1'b1);
+    ring_read_copy(RING_FIRST_UPDATE_EDGE, status);
+    $display("rst_n and rst_ring_n in cycle %0d after the end of packet %0d: the ring reads status %h", offset,
+             packet, status);
+    if (status !== 8'd0) begin
+      fail($sformatf("status %h after both resets in cycle %0d after the end of packet %0d, expected 0", status,
+                     offset, packet));
+    end
+    ring_read_copy(2, status);
+    if (status !== 8'd0) begin
+      fail($sformatf("status %h after both releases, expected 0", status));
+    end
+    ring_unlock();
+    wait (port_mode == PORT_IDLE);
+  endtask
+
+  // rst_ring_n in cycle `offset` after the release of another ring reset, while the core sends its status
+  // again: from the sixth clk_ring edge after the second release the ring reads the core's status
+  task automatic ring_reset_in_handshake(input int offset, input logic [7:0] expected);
+    logic [7:0] status;
+    ring_lock();
+    @(negedge clk_ring);
+    ring_reset_pulse(1'b1);
+    wait_cycles(offset);
+    ring_reset_pulse(1'b1);
+    ring_read_copy(RING_COPY_EDGES + 1, status);
+    if (status !== expected) begin
+      fail($sformatf("status %h after a ring reset in cycle %0d after another's release, expected %h", status,
+                     offset, expected));
+    end
+    ring_unlock();
+  endtask
+
+  // rst_ring_n while clk_ring is stopped, with ring_dout high before it. The clock runs again from the
+  // release, its first edge `first_edge_ns` later. The caller holds the ring.
+  task automatic ring_reset_stopped(input real first_edge_ns);
+    logic [15:0] word;
+    real next_rise;
+    ring_transfer({8'h00, ring_model[7:0] | 8'h01}, word);
+    @(negedge clk_ring);
+    ring_clock_stopped = 1'b1;
+    #(ring_period_ns);
+    ring_reset_active = 1'b1;
+    rst_ring_n = 1'b0;
+    #(2.0 * ring_period_ns);
+    next_rise = ring_phase_time + ring_period_ns;
+    while (next_rise - first_edge_ns <= $realtime) begin
+      next_rise += ring_period_ns;
+    end
+    #(next_rise - first_edge_ns - $realtime);
+    ring_clock_stopped = 1'b0;
+    ring_reset_release(1'b1);
+    $display("rst_ring_n released with clk_ring running again, first edge %0.3f ns later", first_edge_ns);
+  endtask
+
+  // both resets while both clocks are stopped, which run again before the releases
+  task automatic both_resets_stopped();
+    logic [15:0] word;
+    logic [7:0] status;
+    ring_lock();
+    ring_transfer({8'h00, ring_model[7:0] | 8'h01}, word);
+    @(negedge clk_ring);
+    ring_clock_stopped = 1'b1;
+    @(cycle_done);
+    core_clock_stopped = 1'b1;
+    #(ring_period_ns);
+    core_reset_now();
+    ring_reset_active = 1'b1;
+    rst_ring_n = 1'b0;
+    #(2.0 * ring_period_ns);
+    core_clock_stopped = 1'b0;
+    ring_clock_stopped = 1'b0;
+    ring_reset_release(1'b1);
+    fork
+      release_to_idle(FIRST_READY_LIMIT);
+    join_none
+    ring_read_copy(RING_FIRST_UPDATE_EDGE, status);
+    if (status !== 8'd0) begin
+      fail($sformatf("status %h after both resets with the clocks stopped, expected 0", status));
+    end
+    ring_unlock();
+    wait (port_mode == PORT_IDLE);
+  endtask
+
+  // Each run is a process of its own and starts when main names it. One process with every run in it
+  // builds into a single function that the compiler takes long over.
+  typedef enum int {
+    RUN_NONE,
+    RUN_PLAIN,
+    RUN_POWER,
+    RUN_RESET_CORE,
+    RUN_RESET_RING,
+    RUN_RESET_BOTH,
+    RUN_RING,
+    RUN_RING_CROSSING
+  } run_t;
+
+  run_t run_started = RUN_NONE;
+  bit run_done = 1'b0;
+
+  function automatic bit plain_run(input string name);
+    case (name)
+      "workload", "workload55", "backtoback", "pacing", "saturate", "short", "margins": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  initial begin : plain_runs
+    wait (run_started == RUN_PLAIN);
+    run_plain_case(test_name, test_name == "workload" || test_name == "workload55", test_name == "workload");
+    run_done = 1'b1;
+  end
+
+  initial begin : power_runs
+    wait (run_started == RUN_POWER);
+    run_idle();
+    if (test_name == "rate55") begin
+      run_plain_case("rate55", 1'b1, 1'b0);
+      port_mode = PORT_OFF;
+      run_plain_case("workload55", 1'b1, 1'b0);
+    end
+    run_done = 1'b1;
+  end
+
+  initial begin : reset_core_run
+    wait (run_started == RUN_RESET_CORE);
+    run_reset_core();
+    run_done = 1'b1;
+  end
+
+  initial begin : reset_ring_run
+    wait (run_started == RUN_RESET_RING);
+    run_reset_ring();
+    run_done = 1'b1;
+  end
+
+  initial begin : reset_both_run
+    wait (run_started == RUN_RESET_BOTH);
+    run_reset_both();
+    run_done = 1'b1;
+  end
+
+  initial begin : ring_run
+    wait (run_started == RUN_RING);
+    run_ring();
+    run_done = 1'b1;
+  end
+
+  initial begin : ring_crossing_run
+    wait (run_started == RUN_RING_CROSSING);
+    run_ring_crossing();
+    run_done = 1'b1;
+  end
 
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1475,27 +1940,20 @@ module cck_rsse_tb;
     rst_n = 1'b0;
     rst_ring_n = 1'b0;
     case (test_name)
-      "workload": run_plain_case("workload", 1'b1, 1'b1);
-      "rate55": begin
-        run_idle();
-        run_plain_case("rate55", 1'b1, 1'b0);
-        port_mode = PORT_OFF;
-        run_plain_case("workload55", 1'b1, 1'b0);
+      "idle", "rate55": run_started = RUN_POWER;
+      "reset_core": run_started = RUN_RESET_CORE;
+      "reset_ring": run_started = RUN_RESET_RING;
+      "reset_both": run_started = RUN_RESET_BOTH;
+      "ring": run_started = RUN_RING;
+      "ring_crossing": run_started = RUN_RING_CROSSING;
+      default: begin
+        if (!plain_run(test_name)) begin
+          fail("unknown test");
+        end
+        run_started = RUN_PLAIN;
       end
-      "workload55": run_plain_case("workload55", 1'b1, 1'b0);
-      "idle": run_idle();
-      "backtoback": run_plain_case("backtoback", 1'b0, 1'b0);
-      "pacing": run_plain_case("pacing", 1'b0, 1'b0);
-      "saturate": run_plain_case("saturate", 1'b0, 1'b0);
-      "short": run_plain_case("short", 1'b0, 1'b0);
-      "margins": run_plain_case("margins", 1'b0, 1'b0);
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      "ring": run_ring();
-      "ring_crossing": run_ring_crossing();
-      default: fail("unknown test");
     endcase
+    wait (run_done);
     wait_cycles(QUIET_CYCLES);
     if (!failed) begin
       $display("BENCH PASS");
