@@ -3,7 +3,7 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: ci model-test cases-current function slack slack-case
 
 # every landing: model, sources and bench, then the flow as far as it is written
-ci: model-test cases-current function x-check x-check-case gating gating-case all check-floorplan-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power-case early
+ci: model-test cases-current function x-check x-check-case gating gating-case all check-floorplan-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power power-case early
 
 model-test:
 	python3 model/test_model.py
