@@ -54,38 +54,54 @@ foreach net [$block getNets] {
   lappend ungated $net [lindex $driver 0]
 }
 
-# Each SRAM hangs, through a buffer of its own, on the ungated net near its clock pin whose arrival
-# lies closest to the advance ahead of its read-capture registers.
+# Each SRAM hangs, through a buffer of its own, on an ungated net near its clock pin. The branch can
+# slow a weak driver by half a nanosecond, so the nets whose own arrival suits best are tried in turn
+# and the one that brings the SRAM's clock pin nearest its advance ahead of the read-capture registers is kept.
 foreach macro $srams {
   set registers [capture_registers $macro]
   set arrivals [lmap register $registers {clock_arrival [get_full_name [get_pins -of_objects [get_cells [$register getName]] -filter "name == CLK"]]}]
   set arrivals [lsearch -all -inline -not -exact $arrivals ""]
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_clock_advance}]
+  set capture [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set goal [expr {$capture - $sram_clock_advance}]
+
   set pin [[$macro findITerm A_CLK] getBBox]
-  set best ""
-  set best_cost 1e9
-  foreach {net driver} $ungated {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"]
+  set net [odb::dbNet_create $block "[$buffer getName]_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  [$macro findITerm A_CLK] connect $net
+  $buffer setLocation [$pin xCenter] [expr {[$macro getOrient] eq "MX" ? [$pin yMax] + 2000 : [$pin yMin] - 6000}]
+  $buffer setPlacementStatus PLACED
+  set clock_pin [get_full_name [get_pins -of_objects [get_cells [$macro getName]] -filter "name == A_CLK"]]
+
+  set ranked {}
+  foreach {candidate driver} $ungated {
     set box [$driver getBBox]
     set distance [expr {(abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])) / 1000.0}]
     if {$distance > $sram_clock_reach} continue
     set arrival [clock_arrival [get_full_name [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == output"]]]
     if {$arrival eq ""} continue
-    if {abs($arrival - $target) < $best_cost} {
-      set best_cost [expr {abs($arrival - $target)}]
-      set best $net
+    lappend ranked [list [expr {abs($arrival + $sram_branch_delay - $goal)}] $candidate]
+  }
+  if {![llength $ranked]} { error "cts: no ungated clock net within $sram_clock_reach um of [$macro getName]" }
+
+  set best ""
+  set best_cost 1e9
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_clock_tries - 1}]] {
+    set candidate [lindex $item 1]
+    [$buffer findITerm A] connect $candidate
+    estimate_parasitics -placement
+    set arrival [clock_arrival $clock_pin]
+    [$buffer findITerm A] disconnect
+    if {$arrival eq ""} continue
+    if {abs($arrival - $goal) < $best_cost} {
+      set best_cost [expr {abs($arrival - $goal)}]
+      set best $candidate
       set best_arrival $arrival
     }
   }
-  if {$best eq ""} { error "cts: no ungated clock net within $sram_clock_reach um of [$macro getName]" }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"]
-  set net [odb::dbNet_create $block "[$buffer getName]_net"]
-  $net setSigType CLOCK
   [$buffer findITerm A] connect $best
-  [$buffer findITerm X] connect $net
-  [$macro findITerm A_CLK] connect $net
-  $buffer setLocation [$pin xCenter] [expr {[$macro getOrient] eq "MX" ? [$pin yMax] + 2000 : [$pin yMin] - 6000}]
-  $buffer setPlacementStatus PLACED
-  puts "cts: [$macro getName] on [$best getName] at [format %.3f $best_arrival] ns, its read-capture registers at [format %.3f [expr {$target + $sram_clock_advance}]] ns"
+  puts "cts: [$macro getName] on [$best getName], its clock pin at [format %.3f $best_arrival] ns, its read-capture registers at [format %.3f $capture] ns"
 }
 
 # port budgets now count from the tree's mean arrival

@@ -4,9 +4,6 @@ set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
-# a buffer at every port, the scan ports stitched last included
-buffer_ports -inputs -outputs
-
 # electrical repair, then legal rows
 estimate_parasitics -placement
 repair_design

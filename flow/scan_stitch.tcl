@@ -156,5 +156,6 @@ foreach {index chain} $strips {
   place_pin -pin_name "scan_out\[$index\]" -layer $pin_layer_vertical -location [list [free_x $last_x] 0] -pin_size {0.3 1.0} -force_to_die_boundary
   puts "scan stitch: chain $index, [llength $chain] flops"
 }
+buffer_ports_at_pins [get_ports {scan_in* scan_out*}] $port_buffer
 
 save_stage 3_2_scan_stitch

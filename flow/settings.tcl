@@ -27,6 +27,8 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
+set port_buffer sg13g2_buf_2
+set clock_port_buffer sg13g2_buf_4
 
 # pins by edge
 set west_pins {chip_* tent_*}
@@ -60,10 +62,12 @@ set global_route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set cts_cluster_size 8
 set cts_buffer_distance 300.0
 set cts_max_skew 0.25
-# The SRAMs are clocked this much ahead of their read-capture registers, from ungated nets this near.
-# Their own buffer and its wire take back about 0.3 ns of the advance.
-set sram_clock_advance 0.6
+# The SRAMs' clock pins are clocked this much ahead of their read-capture registers, from ungated nets
+# this near. Their own buffer and its wire add about the branch delay behind the net.
+set sram_clock_advance 0.3
+set sram_branch_delay 0.3
 set sram_clock_reach 1000.0
+set sram_clock_tries 8
 set sram_clock_buffer sg13g2_buf_8
 # setup margin at the tree for the wires to come
 set cts_setup_margin 0.1
