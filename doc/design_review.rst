@@ -9,7 +9,8 @@ run that covers it. A test marked planned is not yet written or run. Bench runs
 marked as passing passed together in the sign-off bench check of all eleven runs
 at commit 9fa34ab, and the six model tests pass. Rows R14 to R16 come from a
 second reading of the plan, rows R17 to R22 from working cases through the
-specification, and R23 from the first synthesis. The failing cases up to R16
+specification, R23 from the first synthesis, and R24 and R25 from the first
+full pass. The failing cases up to R16
 describe the plan at four lanes. Fixes are given for two lanes, the design's
 value, with formulas in the number of survivor groups ``G`` where the lane
 count matters.
@@ -239,10 +240,21 @@ count matters.
        in the holding register and a request open, a reset asserted within the
        setup window of the ``clk_ring`` edge that copies the register can give
        the ring 1 or 4, a value that the core never held.
-     - low
-     - Not fixed. The specification states that such a reset can leave one
-       mixed value in the ring, which the next handshake replaces.
-     - Reset runs with a reset in each cycle of a status handshake (planned).
+     - medium
+     - Fixed at the cause. The request flag, the acknowledge synchronizer and
+       the holding register are cleared by ``rst_ring_n`` through a reset
+       synchronizer of their own on ``clk``, and kept through ``rst_n``, so a
+       core reset never changes the value that the ring copies. The core
+       sends its cleared status by an ordinary handshake after the release.
+       The interface states what the ring reads after each reset. A core
+       reset within a setup time of the edge that starts a handshake can still
+       load a mixed value, as at any register sampling across its reset.
+     - Bench runs reset_core, reset_ring, reset_both and ring_crossing put
+       each reset, at its minimum length, alone and together, in each cycle
+       of a status handshake and of an update's crossing, and check the
+       ring's copy as the interface states (pass, commit b70fe78). The RTL
+       before the fix fails reset_core with a status of 0 read after a core
+       reset in cycle 8 of a handshake.
    * - R22
      - With taps right after ``chip_last``, ``B0 = L + G + 9`` (``L + 41``)
        loads the start state before the last cycle of the best-state search
@@ -270,3 +282,26 @@ count matters.
        and the die area is held to the frozen outline.
      - Bench run workload, figure ``recursion_cycles`` of 44 (passes). The
        flow's synthesis at two lanes, 128,819 cells (commit 1fbc2ce).
+   * - R24
+     - The first gates behind ``ring_din`` and ``ring_upd`` sat about 870 um
+       inside the die, so the Liberty view gave those pins 188 and 170 fF,
+       which a chip's driver at the north edge would have to charge.
+     - medium
+     - Every data port has a buffer placed at its pin and fixed there before
+       global placement, so an input presents one cell input and a short
+       wire.
+     - ``make views`` of commit ba5294f: ``ring_din`` and ``ring_upd``
+       present 4.2 fF at the slow corner, every data pin at most 4.5 fF and
+       the largest pin, ``clk`` and ``clk_ring`` through their buffers,
+       5.4 fF at the fast corner. The view check passes.
+   * - R25
+     - A clock gate held open changes no output, since every register behind
+       it has its own enable. The idle and 5.5 Mb/s ratios rest on the gates,
+       yet no test at the ports can see one that never closes, and two such
+       control mutants survive.
+     - medium
+     - The specification gives the gated clocks that stop in idle and at
+       5.5 Mb/s (section Power measurement).
+     - ``make gating`` counts the edges of all 177 gates in both windows
+       against that table (pass), and ``make gating-case`` fails on the
+       traceback, bank quarter 2 and input gates held open (commit b70fe78).
