@@ -104,12 +104,12 @@ proc buffer_ports_at_pins {ports cell} {
 
     set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
     if {[get_property $port direction] eq "input"} {
-      set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $port] -buffer_name port_$label -net_name port_$label]
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $port] -buffer_name port_$label -net_name port_${label}_net]
     } else {
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $port -buffer_name port_$label -net_name port_$label]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $port -buffer_name port_$label -net_name port_${label}_net]
     }
     $buffer rename port_$label
-    [[$buffer findITerm [expr {[get_property $port direction] eq "input" ? "X" : "A"}]] getNet] rename port_$label
+    [[$buffer findITerm [expr {[get_property $port direction] eq "input" ? "X" : "A"}]] getNet] rename port_${label}_net
     place_inst -name port_$label -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -orientation $orient -status FIXED
     set_dont_touch [list [get_cells port_$label] [get_nets -of_objects $port]]
     lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
