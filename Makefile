@@ -23,7 +23,7 @@ floorplan: $(BUILD)/2_3_power.odb
 place: $(BUILD)/3_3_place.odb
 cts: $(BUILD)/4_1_cts.odb
 route: $(BUILD)/final/$(TOP).gds
-pictures: $(BUILD)/place.png
+pictures: $(BUILD)/place.png $(BUILD)/clock_tree.png
 
 # synthesis
 $(BUILD)/synth/$(TOP).v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(DESIGN)
@@ -82,9 +82,16 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def scripts/def_to_gds.py
 
 eco: $(BUILD)/6_eco.odb
 
-# layout pictures
-$(BUILD)/place.png: $(BUILD)/3_3_place.odb scripts/pictures.tcl
-	DEF=$(basename $<).def OUT=$(BUILD) $(call picture,$(BUILD)/pictures) scripts/pictures.tcl > /dev/null
+# layout pictures: placement and units from the placed design, the clock tree from the routed one
+$(BUILD)/place.png: $(BUILD)/3_3_place.odb scripts/pictures.tcl scripts/palette_png.py
+	STAGE=place DEF=$(basename $<).def OUT=$(BUILD) $(call picture,$(BUILD)/pictures) scripts/pictures.tcl > /dev/null
+	python3 scripts/palette_png.py --key $(BUILD)/place_units.txt $(BUILD)/place_units.ppm $(BUILD)/place_units.png
+	rm $(BUILD)/place_units.ppm
+
+$(BUILD)/clock_tree.png: $(BUILD)/final/$(TOP).def scripts/pictures.tcl scripts/palette_png.py
+	STAGE=route DEF=$< OUT=$(BUILD) $(call picture,$(BUILD)/clock_tree) scripts/pictures.tcl > /dev/null
+	python3 scripts/palette_png.py --key $(BUILD)/clock_tree.txt $(BUILD)/clock_tree.ppm $@
+	rm $(BUILD)/clock_tree.ppm
 
 # floorplan and scan targets
 check-floorplan: $(BUILD)/3_3_place.odb
