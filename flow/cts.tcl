@@ -45,9 +45,10 @@ proc clock_arrival {pin_name} {
 estimate_parasitics -placement
 
 # nets of the clk tree that no clock gate lies behind, and that can take one more load
+set clock_root [[[[$block findInst port_clk] findITerm X] getNet] getName]
 set ungated {}
 foreach net [$block getNets] {
-  if {![string match clknet_*_clk [$net getName]]} continue
+  if {![string match clknet_*_$clock_root [$net getName]]} continue
   if {[llength [$net getITerms]] >= $cts_cluster_size} continue
   set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
   if {[llength $driver] != 1} continue
