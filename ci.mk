@@ -1,9 +1,9 @@
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci model-test cases-current function slack slack-case
+.PHONY: ci model-test cases-current function goals slack slack-case
 
 # every landing: model, sources and bench, then the flow as far as it is written
-ci: model-test cases-current function x-check x-check-case gating gating-case all check-floorplan-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power power-case early
+ci: model-test cases-current function x-check x-check-case gating gating-case all goals check-floorplan-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power power-case early
 
 model-test:
 	python3 model/test_model.py
@@ -14,7 +14,11 @@ cases-current:
 	test -z "$$(git status --porcelain -- tests/cases)" || (git status --short -- tests/cases; false)
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# the goals hold bench figures and the die area, which only the placed layout gives
+goals: $(BUILD)/final/$(TOP).def
+	signoff run signoff/$(TOP).toml --only bench,placement,goals -D build=$(BUILD) --out $(SIGNOFF_OUT)/goals
 
 # routed setup and hold in both modes and the router's violations
 slack: $(BUILD)/final/$(TOP).def
