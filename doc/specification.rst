@@ -537,7 +537,9 @@ east of the column     lanes, bank, best-state search and traceback, placed
 
 Pins: ``chip_`` and ``tent_`` on the west edge, ``dec_`` on the east edge,
 ``ring_`` on the north edge, clocks, resets, ``test_mode`` and ``scan_`` on the
-south edge. Signals route on Metal1 to Metal5. The grid has Metal5 horizontal
+south edge. Every signal port has a buffer fixed on the free site nearest its
+pin before placement, so that an input presents one cell input and a short
+wire. Signals route on Metal1 to Metal5. The grid has Metal5 horizontal
 and TopMetal1 vertical straps, Metal5 straps across each macro's Metal4 supply
 pins, and the block's supply pins on TopMetal1. TopMetal2 is left to the chip.
 
@@ -546,18 +548,22 @@ Clock tree
 
 The ``clk`` tree enters at the middle of the south edge, with at most eight
 loads on any buffer and a skew bound of 0.25 ns. Each unit has a coarse clock
-gate and finer gates under it for each register group. At the slow corner the
-tree of ``clk`` has 5,427 buffers in 28 levels, and the registers' insertion
-delay is 2.99 to 3.74 ns (mean 3.50 ns) after the tree is built. The 80 port
-registers on ``clk`` sit within 0.143 ns of the mean arrival (flow of commit
-62ff137, ``reports/port_clock.txt``).
+gate and finer gates under it for each register group. Each clock port drives
+the root of its tree through a buffer placed at its pin. At the slow corner the
+tree of ``clk`` has 5,147 buffers in 26 levels, and the registers' insertion
+delay is 2.29 to 3.24 ns (mean 2.93 ns) after the tree is built. The 80 port
+registers on ``clk`` sit within 0.106 ns of the mean arrival (flow of commit
+a0e4028, ``reports/port_clock.txt``).
 
-The SRAM clock pins are kept off the tree while it is built, and each SRAM is
-then clocked from the ungated ``clk`` net whose arrival is nearest 0.6 ns ahead
-of its read-capture registers. The read data appear 5.15 to 5.3 ns after the
-SRAM's clock at the slow corner, so the early clock gives the capture
-registers the margin that the read path needs, and the SRAM's hold arcs of up
-to 1.38 ns are met without long delay chains.
+The SRAM clock pins are kept off the tree while it is built. Each SRAM is then
+clocked through a buffer of its own from an ungated ``clk`` net within 1 mm of
+its clock pin. Of the eight nets whose arrival suits best, the one that brings
+the SRAM's clock pin nearest 0.3 ns ahead of its read-capture registers is
+kept, measured with the buffer in place. In the flow of commit a0e4028 the six
+clock pins lead their registers by 0.29 to 0.43 ns. The read data appear 5.15
+to 5.3 ns after the SRAM's clock at the slow corner, so the early clock gives
+the capture registers the margin that the read path needs, and the SRAM's
+hold arcs of up to 1.38 ns are met without long delay chains.
 
 Power measurement
 =================

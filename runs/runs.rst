@@ -21,10 +21,13 @@ two lanes, 15351a9  placement  +0.154    0.000     -0.654     826 crowded edges,
 62ff137 (ECO)       route      +0.098    0.000     +0.006     -                                  0    2.52 mm2   routed_eco.rst
 62ff137 (ECO)       slack      +0.166    0.000     +0.058     -                                  -    2.52 mm2   routed_eco.rst
 1ffe060             sign-off   +0.166    0.000     +0.058     -                                  0    2.52 mm2   second_signoff_run.rst
+a0e4028             route      +0.10     0.000     +0.05      -                                  0    2.49 mm2   closure_run.rst
+a0e4028             sign-off   +0.195    0.000     +0.097     -                                  0    2.49 mm2   closure_run.rst
 ==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
-Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs* and
-*Second mutant run* (testbench).
+Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs*,
+*Second mutant run* and *Third mutant run* (testbench), *Gate-level power*. The
+closure run drew ``place_units.png`` and ``clock_tree.png``.
 
 ``signoff.csv`` holds the main figures of the last whole run. The sign-off
 command writes it when run with ``--record``, and it is not edited by hand.
