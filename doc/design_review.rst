@@ -290,10 +290,12 @@ count matters.
      - Every data port has a buffer placed at its pin and fixed there before
        global placement, so an input presents one cell input and a short
        wire.
-     - ``make views`` of commit ba5294f: ``ring_din`` and ``ring_upd``
-       present 4.2 fF at the slow corner, every data pin at most 4.5 fF and
-       the largest pin, ``clk`` and ``clk_ring`` through their buffers,
-       5.4 fF at the fast corner. The view check passes.
+     - ``make views`` in the closure run of commit a0e4028, as in that of
+       ba5294f: ``ring_din`` and ``ring_upd`` present 4.2 fF at the slow
+       corner, every data pin at most 4.5 fF and the largest pin, ``clk`` and
+       ``clk_ring`` through their buffers, 5.4 fF at the fast corner. The view
+       check passes, and sign-off's port-buffer, constraint and slack checks
+       pass (run record *Closure run*).
    * - R25
      - A clock gate held open changes no output, since every register behind
        it has its own enable. The idle and 5.5 Mb/s ratios rest on the gates,
