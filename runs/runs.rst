@@ -26,7 +26,8 @@ a0e4028             sign-off   +0.195    0.000     +0.097     -                 
 ==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
 Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs*,
-*Second mutant run* and *Third mutant run* (testbench), *Gate-level power*. The
+*Second mutant run* and *Third mutant run* (testbench), *Gate-level power*,
+*Release 1.0 runs*. The
 closure run drew ``place_units.png`` and ``clock_tree.png``.
 
 ``signoff.csv`` holds the main figures of the last whole run. The sign-off
