@@ -22,11 +22,11 @@ goals: $(BUILD)/final/$(TOP).def
 
 # routed setup and hold in both modes and the router's violations
 slack: $(BUILD)/final/$(TOP).def
-	python3 scripts/check_slack.py $(BUILD)/reports/route_timing_func.txt signoff/pending routed_slack_func
-	python3 scripts/check_slack.py $(BUILD)/reports/route_timing_shift.txt signoff/pending routed_slack_shift
+	python3 scripts/check_slack.py $(BUILD)/reports/route_timing_func.txt tb/pending routed_slack_func
+	python3 scripts/check_slack.py $(BUILD)/reports/route_timing_shift.txt tb/pending routed_slack_shift
 	test -f $(BUILD)/reports/eco_drc.rpt
 	violations=$$(grep -c "violation type" $(BUILD)/reports/eco_drc.rpt); echo "router violations $$violations"; \
-	  test $$violations -eq 0 || grep -q "^router_drc " signoff/pending
+	  test $$violations -eq 0 || grep -q "^router_drc " tb/pending
 
 # the slack check must fail on a negative slack that nothing lists
 slack-case:
