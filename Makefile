@@ -12,7 +12,7 @@ include tools/tools.mk
 
 export THREADS TOP SDC BUILD
 
-.PHONY: all ci synth units floorplan place cts route eco pictures check-floorplan check-floorplan-case early equivalence equivalence-case clean
+.PHONY: all ci synth units floorplan place cts route eco pictures clock-tree clock-tree-case check-floorplan check-floorplan-case early equivalence equivalence-case clean
 .DELETE_ON_ERROR:
 
 all: units route pictures check-floorplan
@@ -92,6 +92,16 @@ $(BUILD)/clock_tree.png: $(BUILD)/final/$(TOP).def scripts/pictures.tcl scripts/
 	STAGE=route DEF=$< OUT=$(BUILD) $(call picture,$(BUILD)/clock_tree) scripts/pictures.tcl > /dev/null
 	python3 scripts/palette_png.py --key $(BUILD)/clock_tree.txt $(BUILD)/clock_tree.ppm $@
 	rm $(BUILD)/clock_tree.ppm
+
+# the clk tree's figures on the routed layout at the slow corner, against the targets of release 1.1
+clock-tree: $(BUILD)/final/$(TOP).def power
+	DEF=$< SPEF=$(BUILD)/6_eco_slow.spef REPORT=$(BUILD)/reports/clock_tree.txt $(call picture,$(BUILD)/clock_tree_figures) scripts/clock_tree.tcl > /dev/null
+	python3 scripts/clock_tree_check.py $(BUILD)/reports/clock_tree.txt $(POWER_REPORT) tb/pending
+
+# the check must fail on the tree of release 1.0, 26 levels deep
+clock-tree-case: tests/cases/clock_tree_deep.txt scripts/clock_tree_check.py
+	! python3 scripts/clock_tree_check.py $< /dev/null /dev/null > $(BUILD)/clock_tree_case.txt
+	grep "^FAIL clock_tree_levels: 26 " $(BUILD)/clock_tree_case.txt
 
 # floorplan and scan targets
 check-floorplan: $(BUILD)/3_3_place.odb

@@ -3,7 +3,7 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: ci model-test cases-current function goals slack slack-case
 
 # every landing: model, sources and bench, then the flow as far as it is written
-ci: model-test cases-current function x-check x-check-case gating gating-case all goals check-floorplan-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power power-case early
+ci: model-test cases-current function x-check x-check-case gating gating-case all goals check-floorplan-case clock-tree-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power power-case early
 
 model-test:
 	python3 model/test_model.py
@@ -34,5 +34,5 @@ slack-case:
 
 # outside CI: every stage from the sources, the whole sign-off run and the project's own checks
 .PHONY: signoff
-signoff: all slack scan-shift x-check gating equivalence views power
+signoff: all slack scan-shift x-check gating equivalence views power clock-tree
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/full
