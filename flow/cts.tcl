@@ -11,9 +11,42 @@ foreach inst [$block getInsts] {
   [$inst findITerm A_CLK] disconnect
 }
 
+# Each clock gate sits at the middle of the box around what it clocks, the deepest gates first, so that a
+# unit gate lies among its finer gates and these among their registers.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+proc gate_loads {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}
+}
+proc gate_depth {gate} {
+  set depth 0
+  foreach load [gate_loads $gate] {
+    if {[[$load getMaster] getName] eq $::clock_gate_cell} { set depth [expr {max($depth, [gate_depth $load] + 1)}] }
+  }
+  return $depth
+}
+set gates [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $gate_master ? $inst : [continue]}}]
+foreach item [lsort -integer -index 0 [lmap gate $gates {list [gate_depth $gate] $gate}]] {
+  set gate [lindex $item 1]
+  set xs {}
+  set ys {}
+  foreach load [gate_loads $gate] {
+    set box [$load getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {![llength $xs]} continue
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$gate_master getWidth] / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$gate_master getHeight] / 2}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
+detailed_placement
+
 # clock tree from the clk port on the south edge, leaves within the fanout limit
-clock_tree_synthesis -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size \
-  -distance_between_buffers $cts_buffer_distance -apply_ndr none
+clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -sink_clustering_size $cts_cluster_size \
+  -apply_ndr none
 
 # the registers behind a macro's read data, through buffers
 proc capture_registers {macro} {
@@ -55,9 +88,10 @@ foreach net [$block getNets] {
   lappend ungated $net [lindex $driver 0]
 }
 
-# Each SRAM hangs, through a buffer of its own, on an ungated net near its clock pin. The branch can
-# slow a weak driver by half a nanosecond, so the nets whose own arrival suits best are tried in turn
-# and the one that brings the SRAM's clock pin nearest its advance ahead of the read-capture registers is kept.
+# Each SRAM hangs on an ungated net near its clock pin, one SRAM a net, through a buffer of its own placed
+# beside the net's driver. The buffer then drives the long wire to the macro, and the net's other loads
+# keep nearly their arrival. The nets whose own arrival suits best are tried in turn, and the one that
+# brings the SRAM's clock pin nearest its advance ahead of the read-capture registers is kept.
 foreach macro $srams {
   set registers [capture_registers $macro]
   set arrivals [lmap register $registers {clock_arrival [get_full_name [get_pins -of_objects [get_cells [$register getName]] -filter "name == CLK"]]}]
@@ -71,7 +105,6 @@ foreach macro $srams {
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   [$macro findITerm A_CLK] connect $net
-  $buffer setLocation [$pin xCenter] [expr {[$macro getOrient] eq "MX" ? [$pin yMax] + 2000 : [$pin yMin] - 6000}]
   $buffer setPlacementStatus PLACED
   set clock_pin [get_full_name [get_pins -of_objects [get_cells [$macro getName]] -filter "name == A_CLK"]]
 
@@ -82,14 +115,16 @@ foreach macro $srams {
     if {$distance > $sram_clock_reach} continue
     set arrival [clock_arrival [get_full_name [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == output"]]]
     if {$arrival eq ""} continue
-    lappend ranked [list [expr {abs($arrival + $sram_branch_delay - $goal)}] $candidate]
+    lappend ranked [list [expr {abs($arrival + $sram_branch_delay - $goal)}] $candidate $driver]
   }
   if {![llength $ranked]} { error "cts: no ungated clock net within $sram_clock_reach um of [$macro getName]" }
 
   set best ""
   set best_cost 1e9
   foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_clock_tries - 1}]] {
-    set candidate [lindex $item 1]
+    lassign $item cost candidate driver
+    set box [[$driver getInst] getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
     [$buffer findITerm A] connect $candidate
     estimate_parasitics -placement
     set arrival [clock_arrival $clock_pin]
@@ -99,9 +134,13 @@ foreach macro $srams {
       set best_cost [expr {abs($arrival - $goal)}]
       set best $candidate
       set best_arrival $arrival
+      set best_box $box
     }
   }
+  $buffer setLocation [$best_box xMax] [$best_box yMin]
   [$buffer findITerm A] connect $best
+  set taken [lsearch -exact $ungated $best]
+  set ungated [lreplace $ungated $taken [expr {$taken + 1}]]
   puts "cts: [$macro getName] on [$best getName], its clock pin at [format %.3f $best_arrival] ns, its read-capture registers at [format %.3f $capture] ns"
 }
 
@@ -140,3 +179,6 @@ report_clock_latency >> $reports/cts_timing.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $reports/cts_timing.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/cts_timing.txt
 report_design_area > $reports/cts_area.txt
+set clock_tree_scene {-scene slow}
+set clock_tree_report $reports/clock_tree_cts.txt
+source scripts/clock_tree_figures.tcl

@@ -60,8 +60,10 @@ set global_route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # clock tree
 set cts_cluster_size 8
-set cts_buffer_distance 300.0
 set cts_max_skew 0.25
+# Leaves aim at 120 ps at the registers at the slow corner (the libraries' pace gives 92.5), about 85 ps
+# at typical, so a leaf takes its eight registers over a wider area and fewer leaves and levels are needed.
+set cts_max_slew 0.12
 # The SRAMs' clock pins are clocked this much ahead of their read-capture registers, from ungated nets
 # this near. Their own buffer and its wire add about the branch delay behind the net.
 set sram_clock_advance 0.3
@@ -71,7 +73,7 @@ set sram_clock_tries 8
 set sram_clock_buffer sg13g2_buf_8
 # setup margin at the tree for the wires to come
 set cts_setup_margin 0.1
-set hold_margin 0.08
+set hold_margin 0.1
 set sram_hold_margin 0.1
 
 # routing
