@@ -42,6 +42,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal
+
+# Hold at the fast corner on the extracted wires, which read as sign-off's do. The repairs before the
+# routes judge hold on estimates that come out up to 30 ps apart from the extraction.
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -73,7 +73,7 @@ set sram_clock_tries 8
 set sram_clock_buffer sg13g2_buf_8
 # setup margin at the tree for the wires to come
 set cts_setup_margin 0.1
-set hold_margin 0.1
+set hold_margin 0.08
 set sram_hold_margin 0.1
 
 # routing
@@ -89,3 +89,4 @@ set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 set wire_cap_scale {slow 1.12 fast 0.88}
 set eco_constraints constraints/func.sdc
 set eco_setup_margin 0.1
+set eco_hold_margin 0.11
