@@ -31,6 +31,7 @@ slack: $(BUILD)/final/$(TOP).def
 # the slack check must fail on a negative slack that nothing lists
 slack-case:
 	! python3 scripts/check_slack.py tests/cases/slack_negative.rpt /dev/null routed_slack_func
+	! python3 scripts/check_slack.py tests/cases/slack_negative_zero.rpt /dev/null routed_slack_func
 
 # outside CI: every stage from the sources, the whole sign-off run and the project's own checks
 .PHONY: signoff

@@ -1,3 +1,4 @@
+import math
 import re
 import sys
 
@@ -25,7 +26,8 @@ with open(pending_path) as pending:
 worst = figures["worst slack max"]
 total = figures["tns max"]
 hold = figures.get("worst slack min")
-failing = worst < 0 or (hold is not None and hold < 0)
+# a report rounded to two digits prints a slack of -0.001 as -0.00
+failing = math.copysign(1, worst) < 0 or (hold is not None and math.copysign(1, hold) < 0)
 summary = f"setup slack {worst:.3f} ns, TNS {total:.3f} ns"
 if hold is not None:
     summary += f", hold slack {hold:.3f} ns"
