@@ -13,11 +13,13 @@ what is seen at its ports are given in the cck_rsse specification and in the
 cck_rsse interface. This document covers what the chip needs to place, connect,
 clock and time the block.
 
-Release 1.0 is the layout of commit a0e4028. Its views are written from the
+Release 1.1 is the layout of commit e9f8c62. Its views are written from the
 routed database that the ECO stage leaves, in the closure run's ``make
-signoff`` from a clean checkout of that commit (run record *Closure run*). On
-that layout every timing check of sign-off passes, with a setup slack of
-0.195 ns and a hold slack of 0.097 ns. The block is not signed off,
+signoff`` from a clean checkout of that commit (run record *Release 1.1
+runs*). On that layout every timing check of sign-off passes, with a setup
+slack of +0.246 ns and a hold slack of +0.117 ns. Against release 1.0 (commit
+a0e4028) only the clock trees and the hold repair changed, so pins, outline,
+supplies and SRAMs stay as they were. The block is not signed off,
 because the mutant bar of control logic is open, and the README lists it.
 Figures below come from the views of that run unless another run is named.
 
@@ -75,7 +77,7 @@ tighter. Every clock-to-output arc comes twice, and the group that carries an
 ``sdf_cond`` holds the early times. The ``func`` and ``shift`` models differ
 in the release arc of ``rst_n``, which acts on every register in test mode,
 and in the minimum period of ``clk_ring``. The other figures of the port table
-below agree within 14 ps between the two.
+below are equal in the two.
 
 The ``.sdc`` files hold the mode's constraints from ``constraints/``, resolved
 into plain commands that read without the project's files. Each port delay refers to the register nearest the mean
@@ -117,8 +119,8 @@ Metal5 straps of 1.8 um at a pitch of 10 um cross their Metal4 supply pins. The
 block has no ring. The chip's TopMetal2 grid connects to the TopMetal1 straps
 through vias wherever they cross.
 
-With the supply pins as sources the block's own static drop is 0.073% on
-``VDD`` and 0.051% on ``VSS`` (run record *Closure run*). The chip's drop down
+With the supply pins as sources the block's own static drop is 0.082% on
+``VDD`` and 0.074% on ``VSS`` (run record *Release 1.1 runs*). The chip's drop down
 to the pins adds to these, and the sum must stay within 3% on each rail.
 
 Clocks
@@ -129,32 +131,33 @@ mean clock arrival at its registers, while the timing models count from the
 clock pins and therefore include the insertion delay. The chip's clock tree
 must deliver ``clk`` to the block's pin about one mean insertion delay ahead of
 the chip registers that exchange data with the block. Otherwise the hold times
-of the inputs below, up to 2.0 ns on the chip inputs and 2.1 ns on the scan
+of the inputs below, up to 1.6 ns on the chip inputs and 1.5 ns on the scan
 inputs at the slow corner, must be met by delay on the chip's side.
 
 =============  =======  ==========================  ==========================
-clock          corner   views, min to max (ns)      registers, mean (min, max)
+clock          corner   views, min to max (ns)      registers, mean (ns)
 =============  =======  ==========================  ==========================
-``clk``        slow     2.291 to 3.297              2.929 (2.291, 3.240)
-``clk``        fast     0.915 to 1.291              1.399 (1.130, 1.552)
-``clk_ring``   slow     2.057 to 2.327              2.278 (2.259, 2.291)
-``clk_ring``   fast     0.782 to 0.888              0.968 (0.964, 0.973)
+``clk``        slow     1.613 to 2.422              2.266
+``clk``        fast     0.674 to 1.019              0.966
+``clk_ring``   slow     1.464 to 1.510              1.484
+``clk_ring``   fast     0.613 to 0.641              0.622
 =============  =======  ==========================  ==========================
 
 The figures of the views are the clock-tree paths of the ``func`` models at a
 clock transition of 0.1 ns. Their minimum includes the SRAM clock pins, which
-are clocked 0.29 to 0.43 ns ahead of their read-capture registers (cck_rsse
-specification, section Clock tree). The register figures come from the flow
-of commit a0e4028 (``reports/port_clock.txt``). They were measured after
-the clock tree on placement estimates of the wires, with the ``sg13g2_buf_2``
-driver of the constraints, on registers alone. At the slow corner the 80 port
-registers on ``clk`` arrive within 0.106 ns of the mean. Each clock port
-drives its tree through a buffer at its pin, and ``clk_ring`` reaches the ring
-near the middle of the west half through about ten levels of buffers, which
-gives its larger insertion delay.
+are clocked ahead of their read-capture registers (cck_rsse specification,
+section Clock tree). The register figures are sign-off's mean arrival at the
+registers of each clock. At the slow corner ``make clock-tree`` finds the
+registers of ``clk`` between 2.104 and 2.373 ns (mean 2.210 ns) on the flow's
+extraction. The registers on port paths lie within 0.133 ns of the mean
+at every corner (sign-off's clocks check). Release 1.0 had 2.653 to 3.218 ns
+there, so a chip balanced to release 1.0 must take about 0.55 ns out of its
+branch to ``clk``. Each clock port drives its tree through a buffer at its
+pin. ``clk`` reaches its registers through at most 14 cells and ``clk_ring``
+reaches the ring, near the middle of the west half, through eight.
 
-The ``func`` models give a minimum period for ``clk`` of 6.561 ns at the slow
-corner and 2.791 ns at the fast corner. With the 5% derating of sign-off the
+The ``func`` models give a minimum period for ``clk`` of 6.568 ns at the slow
+corner and 2.793 ns at the fast corner. With the 5% derating of sign-off the
 slow corner meets 6.666 ns with the setup slack stated above.
 
 Ports
@@ -183,43 +186,43 @@ a 20 fF load. Setup and hold count from the clock pin.
      - in
      - ``clk``
      - 0 to 3.0
-     - setup 0.263, hold 2.009
-     - setup 0.147, hold 0.781
+     - setup 0.551, hold 1.588
+     - setup 0.194, hold 0.656
    * - ``chip_ready``
      - west
      - out
      - ``clk``
      - 0 to 3.0
-     - 3.858 to 4.492
-     - 1.514 to 1.755
+     - 3.154 to 3.615
+     - 1.258 to 1.434
    * - ``tent_valid``, ``tent_data``
      - west
      - out
      - ``clk``
      - 0 to 3.0
-     - 3.824 to 4.181
-     - 1.493 to 1.639
+     - 3.276 to 3.666
+     - 1.281 to 1.421
    * - ``dec_valid``, ``dec_data``, ``dec_last``
      - east
      - out
      - ``clk``
      - 0 to 3.3
-     - 3.983 to 4.456
-     - 1.634 to 1.818
+     - 3.439 to 3.943
+     - 1.418 to 1.587
    * - ``ring_din``, ``ring_shift``, ``ring_upd``
      - north
      - in
      - ``clk_ring``
      - 0 to 16.0
-     - setup 0.326, hold 1.454
-     - setup 0.121, hold 0.546
+     - setup 1.017, hold 0.591
+     - setup 0.342, hold 0.280
    * - ``ring_dout``
      - north
      - out
      - ``clk_ring``
      - 0 to 16.0
-     - 3.442 to 3.570
-     - 1.295 to 1.351
+     - 2.552 to 2.663
+     - 1.024 to 1.070
    * - ``clk``, ``clk_ring``
      - south
      - in
@@ -232,15 +235,15 @@ a 20 fF load. Setup and hold count from the clock pin.
      - in
      - asynchronous
      - none
-     - release -1.916, in shift 1.467
-     - release -0.759, in shift 0.626
+     - release -1.500, in shift 1.839
+     - release -0.629, in shift 0.724
    * - ``rst_ring_n``
      - south
      - in
      - asynchronous
      - none
-     - release 0.839, in shift 0.839
-     - release 0.400, in shift 0.400
+     - release 1.161, in shift 1.358
+     - release 0.431, in shift 0.535
    * - ``test_mode``, ``scan_en``
      - south
      - in
@@ -253,42 +256,44 @@ a 20 fF load. Setup and hold count from the clock pin.
      - in
      - ``clk``
      - 0 to 2.0
-     - setup -1.229, hold 2.068
-     - setup -0.476, hold 0.823
+     - setup -0.892, hold 1.474
+     - setup -0.366, hold 0.612
    * - ``scan_in[16]``
      - south
      - in
      - ``clk_ring``
      - 0 to 2.0
-     - setup -0.095, hold 0.774
-     - setup -0.089, hold 0.346
+     - setup 0.811, hold -0.176
+     - setup 0.197, hold 0.045
    * - ``scan_out[15:0]``
      - south
      - out
      - ``clk``
      - 0 to 2.0
-     - 3.443 to 4.210
-     - 1.351 to 1.709
+     - 2.934 to 3.601
+     - 1.212 to 1.420
    * - ``scan_out[16]``
      - south
      - out
      - ``clk_ring``
      - 0 to 2.0
-     - 3.371 to 3.444
-     - 1.330 to 1.367
+     - 3.100 to 3.309
+     - 1.223 to 1.300
 
 Output figures are clock to output, from the earliest to the latest. The reset
 ports carry no input delay. The block's own paths from them are bounded to
 6.0 ns with no hold check, and the models give the release of each reset as a
-setup arc. ``test_mode`` and ``scan_en`` are held by case analysis in each
+setup arc. ``rst_ring_n`` also resets the status sender through a synchronizer on
+``clk``, so it has arcs to both clocks, and the table gives the one to
+``clk_ring``. ``test_mode`` and ``scan_en`` are held by case analysis in each
 mode, so the models give them no arc.
 
 Every signal port has a buffer of its own on the free site nearest its pin,
 so each input presents one cell input and a short wire. At the slow corner the
 data inputs present 4.1 to 4.4 fF and the clock inputs 5.2 fF. The largest pin
 capacitance of the views is 5.4 fF, on ``clk`` and ``clk_ring`` at the fast
-corner, where the data inputs present at most 4.5 fF. The outputs present 1.2
-to 1.5 fF of their own.
+corner, where the data inputs present at most 4.5 fF. The outputs present 1.0
+to 1.7 fF of their own.
 
 Resets and ring
 ===============
@@ -307,7 +312,7 @@ Scan
 
 The block holds 17 scan chains. Chains 0 to 15 run on ``clk`` and hold 1,044 or
 1,045 flops each, and chain 16 runs on ``clk_ring`` with 37 flops (chains
-traced on the final netlist of the closure run, commit a0e4028). Chain ``i``
+traced on the final netlist of the closure run, commit e9f8c62). Chain ``i``
 enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, and no chain mixes the
 clocks. In shift both ``test_mode`` and ``scan_en`` are high, ``clk`` runs at
 25 MHz and both reset ports stay high. ``test_mode`` also bypasses the reset
@@ -345,4 +350,4 @@ the paths into and out of the macros uses their Liberty views (slow at 125 C,
 fast at -55 C). DRC and LVS treat the macros as the kit's black boxes and check
 only their edges. The standard-cell power of ``make power`` leaves the SRAMs
 out, while sign-off's power figure counts them from their Liberty power tables
-at the typical corner, 7.8 of its 60.4 mW (run record *Closure run*).
+at the typical corner, 7.8 of its 59.57 mW (run record *Release 1.1 runs*).

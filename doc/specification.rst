@@ -546,25 +546,101 @@ pins, and the block's supply pins on TopMetal1. TopMetal2 is left to the chip.
 Clock tree
 ==========
 
-The ``clk`` tree enters at the middle of the south edge, with at most eight
-loads on any buffer and a skew bound of 0.25 ns. Each unit has a coarse clock
-gate and finer gates under it for each register group. Each clock port drives
-the root of its tree through a buffer placed at its pin. At the slow corner the
-tree of ``clk`` has 5,147 buffers in 26 levels, and the registers' insertion
-delay is 2.29 to 3.24 ns (mean 2.93 ns) after the tree is built. The 80 port
-registers on ``clk`` sit within 0.106 ns of the mean arrival (flow of commit
-a0e4028, ``reports/port_clock.txt``).
+The ``clk`` tree enters at the middle of the south edge through a buffer placed
+at the pin, with at most eight loads on any cell and a skew bound of 0.25 ns.
+Each unit has a clock gate of its own, and finer gates under it clock each
+register group. Figures in this section are at the slow corner and come from
+``make clock-tree``, which walks the routed tree from the pin and times it
+with the flow's extracted wires. The SRAM branches are counted apart.
 
-The SRAM clock pins are kept off the tree while it is built. Each SRAM is then
-clocked through a buffer of its own from an ungated ``clk`` net within 1 mm of
-its clock pin. Of the eight nets whose arrival suits best, the one that brings
-the SRAM's clock pin nearest 0.3 ns ahead of its read-capture registers is
-kept, measured with the buffer in place. In the flow of commit a0e4028 the six
-clock pins lead their registers by 0.29 to 0.43 ns. The read data appear 5.15
-to 5.3 ns after the SRAM's clock at the slow corner, so the early clock gives
-the capture registers the margin that the read path needs, and the SRAM's
-hold arcs of up to 1.38 ns are met without long delay chains.
+Release 1.0
+-----------
 
+The tree of release 1.0 (closure run of commit a0e4028) has 5,147 buffers and
+inverters and 173 gates in 26 levels for 16,710 registers. Its levels 1 to 5
+are a chain of single cells from the pin and levels 6 to 8 hold three to five
+cells each, because the flow asked the tree builder for a cell at least every
+300 um. The ten unit gates that have finer gates under them sit at levels 9
+to 14 and are reached at 0.88 to 1.47 ns. The 163 other gates sit at levels
+13 to 21. Register insertion is 2.653 to
+3.218 ns, mean 2.758 ns. Of it, 1.114 ns on average lies ahead of the first
+gate and 0.979 ns behind the last one, so the gates and the branches between
+them take the remaining 0.67 ns.
+
+The cause lies in where the registers of one gate stand. The registers behind
+each lane's finer gates spread over up to 1.9 by 1.6 mm, because the lanes
+interleave east of the macro column, and the 28 registers of each of the 64
+compare-select units over up to 2.6 by 1.0 mm. Such a gate needs a branch
+that crosses the die, and its leaves drive fewer than eight registers: a
+compare-select gate takes 10 to 21 buffers where four leaves would do. The
+leaves alone are 2,755 of the 5,147 buffers, against 2,089 for full ones.
+
+Plan
+----
+
+The trunk follows from the wire and the buffers. The flow's wire values for
+Metal4 are 0.63 ohm and 0.17 fF a micron, about 0.7 ohm and 0.18 fF with the
+slow corner's extraction, which lies 11% above nominal. ``sg13g2_buf_16`` has 0.13 ns
+of intrinsic delay, 0.27 kohm of drive resistance and 16 fF of input. The
+repeater distance that gives the least delay a millimetre is then
+
+    L = sqrt(2 (t0 + Rd Cin) / (r c)) = sqrt(2 x 0.131 ns / 1.26e-4 ps/um2), about 1.4 mm
+
+so on a die of 2.85 by 1.78 mm the wire itself needs at most one repeater on
+any way from the pin, and a millimetre of Metal4 costs about 0.1 ns. Cells
+are placed where the tree branches. A non-default rule of double width would
+halve the resistance and add about a third to the capacitance, which saves
+about 0.02 ns a millimetre, so the trunk has none. Each level costs about
+0.17 ns at the slow corner, in the buffers and in the gates, whose weak output
+(4.3 kohm) drives one buffer.
+
+Each gate is placed at the middle of the box around what it clocks, the finer
+gates first and each unit gate then among its finer gates, and the tree builder
+moves them from there where the branch gains. The leaves aim at 120 ps at the
+register pins at the slow corner, about 85 ps at typical, so a leaf takes its
+eight registers over a wider area. The SRAM branches hang on ungated nets, one
+SRAM a net, each through a buffer placed beside the net's driver. That buffer
+drives the long wire to the macro, so the net's other loads keep their
+arrival. Of the eight nets that suit best, the one that brings the SRAM's
+clock pin nearest 0.3 ns ahead of its read-capture registers is kept. The read
+data appear 5.15 to 5.3 ns after the SRAM's clock, so the early clock gives
+the capture registers the margin that the read path needs.
+
+Keeping each lane's registers in its band, above or below the bank columns, and
+the bank's quarters side by side in the middle band was tried as region
+constraints on the first placement. The lanes in full-width bands missed setup
+by 4.0 ns at placement, because the symbol broadcast from the chip input then
+crosses the whole band. The bank's quarters alone, in a compact middle block,
+met setup at placement and cut the tree to 3,255 buffers, but its insertion
+rose to 2.59 ns. Copies of the spread gates at each group of eight registers
+raised the tree to 4,063 buffers, because the tree builder gave each copy a
+branch of its own.
+The placement of release 1.0 therefore stays, and the register groups keep
+their spread.
+
+Release 1.1
+-----------
+
+The tree of release 1.1 (closure run of commit e9f8c62) keeps the placement
+and the 173 gates of release 1.0.
+
+==========================================  ===========  ===========  ===========
+figure, slow corner, SRAM branches aside    release 1.0  release 1.1  target
+==========================================  ===========  ===========  ===========
+buffers and inverters                       5,147        3,647        3,000
+levels from the clock pin to any register   26           14           16
+mean register insertion (ns)                2.758        2.210        2.2
+latest minus earliest insertion (ns)        0.564        0.269        0.6
+mean arrival at the first gate (ns)         1.114        0.652
+mean insertion behind the last gate (ns)    0.979        0.945
+buffers ahead of the first gates            94           49
+clock power at full load, typical (mW)      12.017       11.191
+clock power at idle, typical (mW)           1.304        0.968
+==========================================  ===========  ===========  ===========
+
+The gates' branches now dominate the insertion, since half of it lies behind
+the last gate. The six SRAM clock pins lead their read-capture registers by
+0.21 to 0.53 ns on the estimate after the tree.
 Power measurement
 =================
 

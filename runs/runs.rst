@@ -23,12 +23,18 @@ two lanes, 15351a9  placement  +0.154    0.000     -0.654     826 crowded edges,
 1ffe060             sign-off   +0.166    0.000     +0.058     -                                  0    2.52 mm2   second_signoff_run.rst
 a0e4028             route      +0.10     0.000     +0.05      -                                  0    2.49 mm2   closure_run.rst
 a0e4028             sign-off   +0.195    0.000     +0.097     -                                  0    2.49 mm2   closure_run.rst
+1.1 trial 1         sign-off   +0.168    0.000     +0.084     -                                  0    2.45 mm2   release_11_clock_tree.rst
+1.1 trial 2         placement  -4.010    -2144     -0.41      -                                  -    2.35 mm2   release_11_clock_tree.rst
+1.1 trial 3         placement  +0.10     0.000     -0.52      -                                  -    2.37 mm2   release_11_clock_tree.rst
+1.1 trial 6         sign-off   +0.231    0.000     +0.083     -                                  0    2.44 mm2   release_11_clock_tree.rst
+e9f8c62             route      +0.098    0.000     +0.114     -                                  0    2.46 mm2   release_11_runs.rst
+e9f8c62             sign-off   +0.246    0.000     +0.117     -                                  0    2.46 mm2   release_11_runs.rst
 ==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
 Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs*,
 *Second mutant run* and *Third mutant run* (testbench), *Gate-level power*,
-*Release 1.0 runs*. The
-closure run drew ``place_units.png`` and ``clock_tree.png``.
+*Release 1.0 runs*, *Release 1.1 clock tree* and *Release 1.1 runs*. The
+release 1.1 closure run drew ``place_units.png`` and ``clock_tree.png``.
 
 ``signoff.csv`` holds the main figures of the last whole run. The sign-off
 command writes it when run with ``--record``, and it is not edited by hand.
