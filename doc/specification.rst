@@ -572,7 +572,7 @@ each lane's finer gates spread over up to 1.9 by 1.6 mm, because the lanes
 interleave east of the macro column, and the 28 registers of each of the 64
 compare-select units over up to 2.6 by 1.0 mm. Such a gate needs a branch
 that crosses the die, and its leaves drive fewer than eight registers: a
-compare-select gate takes 10 to 21 buffers where four leaves would do. The
+compare-select gate takes 14 to 36 buffers where four leaves would do. The
 leaves alone are 2,755 of the 5,147 buffers, against 2,089 for full ones.
 
 Plan

@@ -29,7 +29,7 @@ about 0.1 ns, so the repeaters cost four times the wire they drive (the
 specification's Clock tree section derives the distance of about 1.4 mm).
 The leaves were 2,755 of the buffers, since the registers of many gates lie
 far apart: each compare-select unit's 28 registers span up to 2.6 by 1.0 mm
-and take 10 to 21 buffers.
+and take 14 to 36 buffers.
 
 Trials
 ------
