@@ -73,4 +73,16 @@ over all stages, and hold at the fast corner rises from +0.097 to +0.117 ns.
 Release sign-off run
 --------------------
 
-@RELEASETEXT@
+``signoff run signoff/cck_rsse.toml --release -j 15 -D build=BUILD``, with
+``BUILD`` the closure run's build folder, ran in a clean checkout of commit
+e9f8c62 and took 50 minutes. It ends SIGNOFF FAIL, because at a release the open control mutant
+bar fails. The other 29 checks pass, the record among them.
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 606 s
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL cck_rsse (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1 is therefore not signed off.
