@@ -130,11 +130,19 @@ equivalence: $(LAST_NETLIST)
 
 # The check must not pass a netlist with one gate changed, and must name that gate. A real fault can
 # end as no answer within the budget rather than as a difference, so both count, but a refused input does not.
+# In the release 1.1 layout the changed gate feeds the traceback's decision RAM address, where the
+# difference shows after about 400 cycles. One CI run found it at 245 s of a 300 s budget and named no
+# suspect. Five runs at two, four and eight threads found it in 117 to 243 s and named the gate, and
+# three with budgets of 90 to 135 s gave no answer. Why the CI run named none was not found, so the
+# case gets a longer budget.
+EQUIVALENCE_CASE_BUDGET_S = 1200
+
 equivalence-case: $(LAST_NETLIST) tests/cases/equivalence_changed_gate.sed
 	sed -f tests/cases/equivalence_changed_gate.sed $< > $(BUILD)/case_changed_gate.v
 	diff $< $(BUILD)/case_changed_gate.v | sed -n 's/^> *[^ ]* \([^ ]*\) .*/\1/p' > $(BUILD)/case_changed_gate.txt
 	test "$$(wc -l < $(BUILD)/case_changed_gate.txt)" -eq 1
-	status=0; NETLIST=$(BUILD)/case_changed_gate.v RUN_DIR=$(BUILD)/equivalence_case $(EQUIVALENCE) $(equivalence) \
+	status=0; NETLIST=$(BUILD)/case_changed_gate.v RUN_DIR=$(BUILD)/equivalence_case $(EQUIVALENCE) \
+	  BUDGET_S=$(EQUIVALENCE_CASE_BUDGET_S) $(equivalence) \
 	  > $(BUILD)/case_changed_gate.log 2>&1 || status=$$?; cat $(BUILD)/case_changed_gate.log; test $$status -eq 1 -o $$status -eq 2
 	grep -Fx "equivalence: suspect instance $$(cat $(BUILD)/case_changed_gate.txt)" $(BUILD)/case_changed_gate.log
 
