@@ -30,13 +30,18 @@ passes with the four misses listed in ``tb/pending``.
     SIGNOFF OPEN cck_rsse (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
 
 The record check passes, since the new layout's figures lie within the bands
-of ``runs/signoff.csv`` from release 1.0. A record run of its own, to renew
-that file from this layout, has not been made yet: each whole run takes about
-50 minutes, and the release run went first.
+of ``runs/signoff.csv`` from release 1.0. The record run below renewed that
+file from this layout.
 
 Against release 1.0 the figures are as follows. Every target of release 1.0
 holds. The static drop rose from 0.073% to 0.082% on ``VDD`` and from 0.051%
-to 0.074% on ``VSS``, well within 3%. Its cause was not analysed.
+to 0.074% on ``VSS``, well within 3%. In the voltages that sign-off's drop
+analysis wrote in the repeated closure run below, the worst point of both rails lies at (1,425,
+711) um, at the die's middle, under ``clkbuf_leaf_0_port_clk_net``. That
+``sg13g2_buf_16`` of the trunk drives the lane and quarter gates and draws
+0.103 mW, about two thirds of the 0.157 mW drawn within 40 um of it, and it
+sits midway between two TopMetal1 straps 75.6 um apart. Release 1.0's drop
+map was not read again, so where its worst point lay is not known.
 
 ==========================================  ===========  ===========
 figure                                      release 1.0  release 1.1
@@ -86,3 +91,42 @@ bar fails. The other 29 checks pass, the record among them.
     SIGNOFF FAIL cck_rsse (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 Release 1.1 is therefore not signed off.
+
+Repeated closure run
+--------------------
+
+``make signoff THREADS=8`` in a clean checkout of commit 5556e32, whose
+layout is that of commit e9f8c62, with ``build/`` a link to an empty folder
+under ``/var/cache`` and an empty ``HOME``, took 45 minutes. It rebuilt the
+same layout: every own check passed, and sign-off
+ended SIGNOFF OPEN with 29 checks passing and only the control mutant bar
+open, with the same figures (setup +0.24621 ns, hold +0.11668 ns, power
+59.569 mW, cell area 2.4596 mm2).
+
+Record run
+----------
+
+``signoff run signoff/cck_rsse.toml --record -j 7 -D build=build/flow`` then
+read that build in the same checkout, beside a CI run, and took 34 minutes.
+It wrote ``runs/signoff.csv`` from the release 1.1 layout and ends SIGNOFF
+OPEN, with every check passing but the control mutant bar.
+
+::
+
+    OPEN  mutants      1 of 2 items passed, 2054 s
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN cck_rsse (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Five figures changed from the release 1.0 file:
+
+==================  ===========  ===========
+figure              release 1.0  release 1.1
+==================  ===========  ===========
+setup slack (ns)    0.194667     0.246211
+hold slack (ns)     0.09734      0.116683
+power (mW)          60.429       59.5693
+cell area (um2)     2.48514e+06  2.4596e+06
+wire length (um)    1.06108e+07  1.06041e+07
+==================  ===========  ===========
+

@@ -29,6 +29,7 @@ a0e4028             sign-off   +0.195    0.000     +0.097     -                 
 1.1 trial 6         sign-off   +0.231    0.000     +0.083     -                                  0    2.44 mm2   release_11_clock_tree.rst
 e9f8c62             route      +0.098    0.000     +0.114     -                                  0    2.46 mm2   release_11_runs.rst
 e9f8c62             sign-off   +0.246    0.000     +0.117     -                                  0    2.46 mm2   release_11_runs.rst
+5556e32 (repeat)    sign-off   +0.246    0.000     +0.117     -                                  0    2.46 mm2   release_11_runs.rst
 ==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
 Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs*,
@@ -36,5 +37,6 @@ Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs*,
 *Release 1.0 runs*, *Release 1.1 clock tree* and *Release 1.1 runs*. The
 release 1.1 closure run drew ``place_units.png`` and ``clock_tree.png``.
 
-``signoff.csv`` holds the main figures of the last whole run. The sign-off
-command writes it when run with ``--record``, and it is not edited by hand.
+``signoff.csv`` holds the main figures of the last whole run, the release 1.1
+record run (run record *Release 1.1 runs*). The sign-off command writes it
+when run with ``--record``, and it is not edited by hand.

@@ -2,17 +2,17 @@ name,figure,value
 cck_rsse,bench_decision_offset_cycles,1850
 cck_rsse,bench_recursion_cycles,44
 cck_rsse,bench_symbol_cycles,109
-cck_rsse,cell_area_um2,2.48514e+06
+cck_rsse,cell_area_um2,2.4596e+06
 cck_rsse,core_area_um2,4.957e+06
 cck_rsse,decision_offset_spread,0
 cck_rsse,die_area_um2,5.06061e+06
 cck_rsse,excepted_endpoints,1908
 cck_rsse,exceptions,10
-cck_rsse,hold_slack_ns,0.09734
+cck_rsse,hold_slack_ns,0.116683
 cck_rsse,max_delays_ns,6
 cck_rsse,period_ns,6.666
-cck_rsse,power_mw,60.429
-cck_rsse,setup_slack_ns,0.194667
+cck_rsse,power_mw,59.5693
+cck_rsse,setup_slack_ns,0.246211
 cck_rsse,synth_cells,127950
 cck_rsse,timed_endpoints,70115
-cck_rsse,wire_length_um,1.06108e+07
+cck_rsse,wire_length_um,1.06041e+07
