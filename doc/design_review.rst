@@ -307,3 +307,108 @@ count matters.
      - ``make gating`` counts the edges of all 177 gates in both windows
        against that table (pass), and ``make gating-case`` fails on the
        traceback, bank quarter 2 and input gates held open (commit b70fe78).
+
+Release 1.2 change
+==================
+
+The change that makes ring bit 6 the switch ``tent_off`` was reviewed before
+its patch, against the requirements, the interface and the request, by working
+cases through them. E1 to E5 were found on the request and E6 to E9 on the
+interface written for it. The bench runs named below are those of the patched
+bench on the patched RTL, in the sign-off bench check of the change's
+configuration ``cck_rsse_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The locked ring run writes its pattern ``p[1:0]`` into bits 7:6 before
+       packet ``p``, so packets 1 and 3 carry bit 6 = 1 and give no pulse on
+       the changed RTL. Firmware that writes 1 to bit 6 today also loses its
+       tentative decisions.
+     - high
+     - The locked bench is run once on the changed sources and fails in the
+       ring run alone. The changed bench keeps the ring run with the pulses
+       that the new rule gives, within twelve runs. The integration notes say
+       that bit 6 is no longer free.
+     - Locked bench on the patched sources: 11 runs pass, ring fails at
+       "tentative event 2 missing" (run record *Release 1.2 change*).
+       Patched bench, run ring (passes).
+   * - E2
+     - A saturating packet count, cleared only by ``rst_n``, reads 127 once
+       127 packets have passed, so lost packets no longer show.
+     - high
+     - The count stays modulo 128, as in release 1.1.
+     - The release 1.1 tests of the count, unchanged in runs ring and
+       reset_ring (pass).
+   * - E3
+     - Fill cells are not compared or counted by the frozen check, so an
+       exception for fill matches nothing and fails.
+     - medium
+     - The exceptions name only the six new registers, new sinks of the clock
+       trees. No start cell is removed.
+     - Frozen check of ``cck_rsse_eco`` (passes, 9 cells added, none removed
+       or moved).
+   * - E4
+     - Packet P ends in cycle ``L`` and packet Q (``tent_off`` 1) starts in
+       ``L + 1``. P's last pulse is due in ``L + 44``, so a design that gates
+       ``tent_valid`` with the packet register drops it. Tests with gaps of 44
+       cycles or more pass on that design, and the locked reset sweep never
+       changes bit 6.
+     - medium
+     - The value travels with each symbol into the search, as the rate does.
+     - Run backtoback, case tent_switch: all eight switches of direction,
+       ending and rate with the next first tap in ``L + 1`` (passes, and fails
+       on a copy that gates with the packet register). Run reset_core, the
+       sweep now changes bit 6 with the other fields (passes).
+   * - E5
+     - The new held bit on ``clk_ring``, placed among ``clk`` flops, could
+       join a ``clk`` chain and shift one stage short in the scan bench.
+     - medium
+     - Each new register joins the chain of the flop beside it on its own
+       clock's leaf net, and the chain description is traced again from the
+       ECO's netlist.
+     - Scan shift through all 17 chains of the ECO's netlist (``make
+       eco-checks``).
+   * - E6
+     - The case files carried only ring bits 5:0, the model had no
+       ``tent_off``, and the bench matched tentative event ``i`` to symbol
+       ``i``, so a silent packet shifted every later check by its symbols.
+     - medium
+     - The case record carries bit 6 in its bit 0, the model gives no event
+       for a silent packet, and the bench matches events to symbols through
+       their packet. The generator asserts that each case with a silent packet
+       has the decided records of the same case without it.
+     - Model test ``test_tent_off`` and the generator's assertion (pass).
+       Runs ring and backtoback (pass). Figures 109, 44 and 1,850 from
+       workload and rate55, unchanged.
+   * - E7
+     - The ``rst_n`` sweep watched each restarted packet only up to its second
+       pulse, so a trial on a silent packet showed nothing of the other fields.
+     - low
+     - A trial on a silent packet runs to its first decided symbol.
+     - Run reset_core (passes).
+   * - E8
+     - An update written with ``tent_off`` 1 and cut by ``rst_ring_n`` four
+       cycles later was still accepted by the core, and the reset values came
+       six cycles after the assertion. The interface gave no outcome for a
+       first tap in between.
+     - medium
+     - The interface bounds a ring reset like an update: from ``A + 12`` the
+       reset values, before that any of the three sets, whole (section
+       Crossing between the clocks).
+     - Run reset_ring: ``rst_ring_n`` of minimum length with the next first
+       tap in the first cycle after it (passes). Run ring_crossing (passes).
+   * - E9
+     - The port table and the design summary still promised a pulse for every
+       complete symbol.
+     - low
+     - Both sentences name packets with ``tent_off`` at 0.
+     - Reading of the interface; the bench's framing check counts pulses of
+       such packets only.

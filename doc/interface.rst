@@ -6,10 +6,11 @@ Design
 ======
 
 ``cck_rsse`` takes the channel taps and the chips of each packet on one
-valid/ready port at the west edge. It gives a tentative decision for every
-symbol at the west edge and the decided bits of every symbol at the east edge.
-Rate and scaling are set through a daisy-chained register ring at the north
-edge, which also returns two status fields. Clocks, resets and scan ports are
+valid/ready port at the west edge. It gives a tentative decision at the west
+edge for every complete symbol of a packet with ``tent_off`` at 0, and the
+decided bits of every complete symbol at the east edge.
+Rate, scaling and a switch for the tentative decisions are set through a
+daisy-chained register ring at the north edge, which also returns two status fields. Clocks, resets and scan ports are
 at the south edge. The ring runs on ``clk_ring`` and everything else on ``clk``,
 and the two clocks are asynchronous.
 
@@ -109,7 +110,7 @@ Ports
      - west
      - ``clk``
      - 0
-     - one cycle for every complete symbol
+     - one cycle for every complete symbol of a packet with ``tent_off`` at 0
    * - ``tent_data``
      - out
      - 8
@@ -298,8 +299,8 @@ the capture (see Crossing between the clocks), and ``chip_ready`` rises later.
 Tentative decisions
 ===================
 
-For every complete symbol ``n``, ``tent_valid`` is high for exactly one cycle,
-cycle ``L(n) + 44``. In that cycle ``tent_data[5:0]`` is the best state after
+For every complete symbol ``n`` of a packet whose ``tent_off`` is 0,
+``tent_valid`` is high for exactly one cycle, cycle ``L(n) + 44``. In that cycle ``tent_data[5:0]`` is the best state after
 the symbol, which is the codeword that the best survivor took in it, and
 ``tent_data[7:6]`` is that survivor's absolute phase in quarter turns. The best
 state is defined in the cck_rsse specification, section Arithmetic,
@@ -307,6 +308,22 @@ Compare-select. At 5.5 Mb/s ``tent_data[5:0]`` is 4, 6, 12 or 14.
 
 ``tent_data`` holds its value between pulses. Pulses are at least 104 cycles
 apart, and an incomplete symbol gives none.
+
+A packet's ``tent_off`` is the value that the core holds in the cycle of its
+first tap. It applies to every complete symbol of that packet, whatever the
+core holds when the symbol's pulse is due, so the pulse of a symbol in cycle
+``L(n) + 44`` follows its own packet even when the next packet's first tap
+transfers in the cycle after the transfer that ends the packet, whether that is
+a chip with ``chip_last`` or a tap in the chips phase. A packet whose
+``tent_off`` is 1 gives no ``tent_valid`` pulse for any of its symbols. Every
+other output, the decided bits and their cycles included, is the same as with
+``tent_off`` at 0, and the packet is counted in ``packets`` and ``late`` as
+usual. ``tent_data`` changes only in a cycle with ``tent_valid`` high, so such a
+packet leaves it at the value of the most recent pulse of any packet, or at 0
+if no pulse has come since ``rst_n``.
+
+``tent_off`` belongs to release 1.2. In release 1.1 bit 6 is spare and every
+complete symbol gives a pulse.
 
 Decided bits
 ============
@@ -372,15 +389,18 @@ does one of the following.
      - Shift. Bit 15 takes ``ring_din`` and bit ``i`` takes bit ``i + 1``.
    * - 0
      - 1
-     - Update. The held configuration takes bits 7:0, and bits 15:8 take the
-       ring's copy of the status.
+     - Update. The held configuration takes bits 6:0 (5:0 in release 1.1), and
+       bits 15:8 take the ring's copy of the status.
    * - 0
      - 0
      - None.
 
 ``ring_dout`` always shows bit 0. Bits therefore leave in the order 0 to 15, and
 after 16 shifts the first bit shifted in sits in bit 0. An update leaves bits
-7:0 as they are, so it applies again whatever configuration the register holds.
+7:0 as they are, so it applies again whatever configuration the register holds. Bits 7:0 shifted out are the bits last
+shifted in. They are neither the held configuration nor the values of a packet
+in progress, so bit 6 read back shows the core's ``tent_off`` only if an update
+followed the last shift.
 
 To write a configuration, 16 bits are shifted in with ``rate`` first, then an
 update is given. To read the status, an update is given and 16 bits are
@@ -396,14 +416,18 @@ bits   field         reset  function
 0      ``rate``      0      0 for 11 Mb/s, 1 for 5.5 Mb/s
 2:1    ``in_shift``  1      input scale
 5:3    ``amp_exp``   5      main path amplitude exponent
-7:6    spare         0      held and returned, no function
+6      ``tent_off``  0      1: a packet that starts while the core holds 1
+                            gives no ``tent_valid`` pulse (release 1.2;
+                            spare in release 1.1)
+7      spare         0      returned, no held copy and no function
 14:8   ``packets``   0      status: packets ended with at least one complete
                             symbol since ``rst_n``, modulo 128
 15     ``late``      0      status: a symbol has left after its due cycle
                             ``L(n) + 1850`` since ``rst_n``
 =====  ============  =====  ==================================================
 
-``rst_ring_n`` sets the shift register and the held configuration to the reset
+Firmware written for release 1.1 must write 0 to bit 6, since a 1 there now
+stops the tentative decisions. ``rst_ring_n`` sets the shift register and the held configuration to the reset
 values. Bits 15:8 shifted in have no effect, because the next update overwrites
 them. The meaning of ``in_shift`` and ``amp_exp`` is given in the cck_rsse
 specification, section Arithmetic.
@@ -427,9 +451,15 @@ Let ``U`` be the rising edge of ``clk_ring`` at which the update is taken. A
 packet whose first tap transfers at least 12 core cycles after ``U`` uses the
 new values. A packet whose first tap transfers before ``U`` uses the old
 values. Between the two the packet uses either the old or the new values,
-whole, and the order is free. A packet whose first tap comes close to the
-assertion of ``rst_ring_n`` uses either the previous values or the reset
-values, whole.
+whole, and the order is free.
+
+Let ``A`` be the cycle in which ``rst_ring_n`` asserts. A packet whose first
+tap transfers in cycle ``A + 12`` or later, and before the first update taken
+after the release, uses the reset values. A packet whose first tap transfers
+from cycle ``A`` up to ``A + 11`` uses, whole, either the reset values or the
+values that the rules for updates give, including those of an update taken in
+the 12 cycles before ``A``, which the ring has lost. This rule takes precedence
+over the rule for updates.
 
 Status to the ring
 ------------------
@@ -595,8 +625,12 @@ Requests that meet
        after the later update uses them, and an earlier tap gets the old, the
        first or the later values, whole.
    * - ``rst_ring_n`` and a packet's first tap
-     - Either the previous values or the reset values, whole. The order is
-       free.
+     - Either the previous values or the reset values, whole, for a first tap
+       before ``A + 12``. The order is free.
+   * - an update and then ``rst_ring_n`` within 12 core cycles, and a packet's
+       first tap
+     - Before ``A + 12`` the old, the new or the reset values, whole. From
+       ``A + 12`` the reset values.
    * - a status change while a handshake is open
      - The holding register waits for the acknowledge. The ring receives the
        newest status with the next handshake.
@@ -624,3 +658,20 @@ through, so ``rst_n`` and ``rst_ring_n`` act directly on their domains and a
 value shifting through a synchronizer's flops never resets the design. Both
 reset ports must therefore stay high while the chains shift. The functional
 outputs are not defined in shift mode.
+
+Releases
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - release
+     - behaviour at the ports
+   * - 1.0, 1.1
+     - As this document describes, with ring bits 7:6 spare, so every complete
+       symbol gives a tentative decision.
+   * - 1.2
+     - Ring bit 6 is ``tent_off``. A packet whose first tap transfers while the
+       core holds ``tent_off`` at 1 gives no ``tent_valid`` pulse, and all other outputs are those of release 1.1. The
+       pins, the other fields and every cycle number are unchanged.

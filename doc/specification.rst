@@ -368,7 +368,8 @@ Ring registers
 The ring is a 16-bit shift register on ``clk_ring``. With ``ring_shift`` high it
 shifts by one bit each rising edge, taking ``ring_din`` into bit 15 and giving
 bit 0 on ``ring_dout``. With ``ring_upd`` high and ``ring_shift`` low it copies
-bits 7:0 into the held configuration and loads the status into bits 15:8.
+bits 6:0 (5:0 in release 1.1) into the held configuration and loads the status
+into bits 15:8.
 
 =====  ==========  =====  ==================================================
 bits   field       reset  function
@@ -376,7 +377,9 @@ bits   field       reset  function
 0      rate        0      0 for 11 Mb/s, 1 for 5.5 Mb/s
 2:1    in_shift    1      input scale (Arithmetic, Input scaling)
 5:3    amp_exp     5      main path amplitude exponent ``a``
-7:6    spare       0      held and returned, no function
+6      tent_off    0      1: the packet gives no tentative decision (release
+                          1.2; spare in release 1.1)
+7      spare       0      returned, no function
 14:8   packets     0      status: packets ended with at least one symbol,
                           modulo 128
 15     late        0      status: a symbol has left after its due cycle
@@ -509,6 +512,79 @@ failing test, named in its commit and in a run record. The outline is frozen
 with the RTL at the size given under Floorplan, and the bench's coverage runs
 in CI from the freeze on. Timing is closed on the frozen RTL by the routed ECO
 stage, which sizes cells on the extracted layout.
+
+Release 1.2 change
+==================
+
+Release 1.2 makes ring bit 6 the switch ``tent_off``. A packet whose first tap
+transfers while the core holds ``tent_off`` at 1 gives no tentative decision
+for any of its symbols, and every other output stays as in release 1.1. The
+bit is held on ``clk_ring``, crosses with the other fields through the shadow
+capture, and travels with each symbol as the rate does, so that a symbol's
+pulse follows its own packet when the next packet starts in the cycle after.
+The interface gives the outcome at packet boundaries and across each reset.
+
+The change is an ECO on the routed layout of release 1.1. The RTL of release
+1.1 stays frozen, and the changes to the RTL, the reference model, the case
+generator and the bench are a patch that make applies to a copy of the
+sources. Six registers are added, each a scan flop behind the clock gate of
+the register named as its neighbour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 34 30
+
+   * - register
+     - clock
+     - loads
+     - clock gate of
+   * - ``u_config_ring.held[6]``
+     - clk_ring
+     - ring bit 6, at an update
+     - ``u_config_ring.held[5]``
+   * - ``u_config_ring.shadow[6]``
+     - clk
+     - held bit, at a capture
+     - ``u_config_ring.shadow[5]``
+   * - ``u_config_ring.cfg_tent_off``
+     - clk
+     - shadow bit, at an accepted capture
+     - ``u_config_ring.cfg_rate``
+   * - ``u_chip_input.packet_tent_off``
+     - clk
+     - configuration, at the first tap
+     - ``u_chip_input.packet_rate``
+   * - ``u_chip_input.sym_tent_off``
+     - clk
+     - packet value, at each symbol's load
+     - ``u_chip_input.sym_rate``
+   * - ``u_best_state.search_tent_off``
+     - clk
+     - symbol value, at the start of the search
+     - ``u_best_state.first_entry``
+
+The tentative-decision register and the clock gate of ``tent_data`` take
+``best_valid`` gated by the inverse of ``search_tent_off`` in place of
+``best_valid`` alone. These two
+are the only registers of release 1.1 whose next state changes. The search
+register is loaded with the symbol's value when the search starts, 24 cycles
+after the symbol's last chip. The next packet's first symbol is loaded at
+least 80 cycles later, after its taps and its tail build, so the value of the
+symbol in flight cannot change before its pulse.
+
+The ECO stage starts from the routed database of release 1.1. It removes the
+fill, adds the six flops and three gates, and finds each object by query: a
+register by its source name, the rate's multiplexer select through the
+inverter and the a22oi that drive ``packet_rate``, and the clock leaf of each
+new flop as the leaf net below its neighbour's gate that is nearest and has
+fewer than eight sinks. A new flop sits beside the nearest flop of that leaf
+and joins its scan chain just ahead of it, so no chain mixes the clocks. Every
+start cell is locked while the new cells are legalized. The nets of the new
+cells are then routed incrementally, and the fill placed again. A script
+compares the registers of the patched copy's synthesis with those of release
+1.1, checks that every added register is in the layout, and lists the
+registers that read them. Equivalence with the patched RTL is proved on the
+ECO's netlist.
 
 Floorplan
 =========
