@@ -1,7 +1,7 @@
 POPPY ?= poppy
 
 # RTL in four states, every register from X, with the kit's cell models as a library
-rtl_sim = $(POPPY) sim -nospecify +define+FUNCTIONAL --threads $(THREADS) --top $(1) --seed $(2) $(addprefix -v ,$(3)) \
+rtl_sim = $(POPPY) sim -nospecify +define+FUNCTIONAL $(SIM_DEFINES) --threads $(THREADS) --top $(1) --seed $(2) $(addprefix -v ,$(3)) \
   $(addprefix -I,$(4))
 
 # a gate-level netlist in the same way
