@@ -147,6 +147,7 @@ equivalence-case: $(LAST_NETLIST) tests/cases/equivalence_changed_gate.sed
 	grep -Fx "equivalence: suspect instance $$(cat $(BUILD)/case_changed_gate.txt)" $(BUILD)/case_changed_gate.log
 
 include ci.mk
+include scripts/eco.mk
 include scripts/sim.mk
 include scripts/views.mk
 include scripts/power.mk

@@ -3,7 +3,8 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: ci model-test cases-current function goals slack slack-case
 
 # every landing: model, sources and bench, then the flow as far as it is written
-ci: model-test cases-current function x-check x-check-case gating gating-case all goals check-floorplan-case clock-tree-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power power-case early
+ci: model-test cases-current function x-check x-check-case gating gating-case all goals check-floorplan-case clock-tree-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power power-case early \
+  eco-function eco-stage eco-registers eco-registers-case eco-frozen eco-equivalence
 
 model-test:
 	python3 model/test_model.py
@@ -33,7 +34,11 @@ slack-case:
 	! python3 scripts/check_slack.py tests/cases/slack_negative.rpt /dev/null routed_slack_func
 	! python3 scripts/check_slack.py tests/cases/slack_negative_zero.rpt /dev/null routed_slack_func
 
-# outside CI: every stage from the sources, the whole sign-off run and the project's own checks
-.PHONY: signoff
-signoff: all slack scan-shift x-check gating equivalence views power clock-tree
+# outside CI: every stage of release 1.1 and of the change from the sources, both whole sign-off runs
+# and the project's own checks on both
+.PHONY: signoff signoff-base
+signoff: signoff-base eco-checks
+	signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) --out $(SIGNOFF_OUT)/eco_full
+
+signoff-base: all slack scan-shift x-check gating equivalence views power clock-tree
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/full

@@ -21,10 +21,11 @@ set sram_colour "#2a8788"
 
 # two rows of colour swatches and names above the die
 proc legend {entries} {
+  set columns [expr {max(5, ([llength $entries] / 2 + 1) / 2)}]
   set column 0
   foreach {text colour} $entries {
-    set x [expr {20 + $::die_width / 5 * ($column % 5)}]
-    set y [expr {$::die_height + 95 - 50 * ($column / 5)}]
+    set x [expr {20 + $::die_width / $columns * ($column % $columns)}]
+    set y [expr {$::die_height + 95 - 50 * ($column / $columns)}]
     add_label -position [list $x $y] -anchor "left center" -color $colour -size 14 "\u2588\u2588"
     add_label -position [list [expr {$x + 60}] $y] -anchor "left center" -color "#d0d0d0" -size 14 $text
     incr column
@@ -119,7 +120,27 @@ if {$::env(STAGE) eq "place"} {
     foreach inst $srams {
       gui::highlight_inst [$inst getName] $sram_group
     }
-    legend [concat $entries [list "SRAM macros" $sram_colour "other cells" "#909090"]]
+    set others_entry [list "SRAM macros" $sram_colour "other cells" "#909090"]
+
+    # cells that a change added to the layout, marked with a ring over their unit's colour
+    if {[info exists ::env(MARKED_CELLS)]} {
+      set listing [open $::env(MARKED_CELLS)]
+      foreach line [split [read $listing] "\n"] {
+        set name [lindex [split [string trim $line] " "] 0]
+        if {$name eq ""} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "pictures: no cell $name" }
+        set box [$inst getBBox]
+        add_label -position [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] -anchor center -color "#ffffff" -size 28 "\u25ef"
+      }
+      close $listing
+      lappend others_entry "$::env(MARKED_TEXT)" "#ffffff"
+      set key [open $::env(OUT)/place_units.txt a]
+      puts $key [format "%-12s %-8s %-24s %7s %7s" marked "#ffffff" $::env(MARKED_CELLS) - -]
+      close $key
+    }
+    legend [concat $entries $others_entry]
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Layers/*" visible false
     save_image -width 1400 -area $legend_area $::env(OUT)/place_units.ppm

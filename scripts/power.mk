@@ -23,9 +23,9 @@ power_window_idle = idle
 # The final netlist in the bench, one run a workload that dumps its window alone. Registers start from
 # random values, as in silicon, because registers that the 5.5 Mb/s and idle windows never load would
 # otherwise stay unknown and show no activity.
-$(POWER)/%.vcd: $(POWER_NETLIST) tb/$(POWER_TB).sv tb/cck_rsse_tb.sv $(SRAM_MODELS)
+$(POWER)/%.vcd: $(POWER_NETLIST) $(TB)/$(POWER_TB).sv $(TB)/cck_rsse_tb.sv $(SRAM_MODELS)
 	mkdir -p $(@D)
-	$(call gate_sim_random,$(POWER_TB),$(POWER_SEED),$(CELL_MODELS)) tb/$(POWER_TB).sv tb/cck_rsse_tb.sv $(POWER_NETLIST) $(SRAM_MODELS) \
+	$(call gate_sim_random,$(POWER_TB),$(POWER_SEED),$(CELL_MODELS)) $(TB)/$(POWER_TB).sv $(TB)/cck_rsse_tb.sv $(POWER_NETLIST) $(SRAM_MODELS) \
 	  +test=$(power_test_$*) +window=$(power_window_$*) +activity=$@ > $(POWER)/$*.log 2>&1 || (tail -20 $(POWER)/$*.log; false)
 	! grep -E "BENCH FAIL|ACTIVITY FAIL" $(POWER)/$*.log
 	grep "^ACTIVITY window $(power_window_$*) closed at" $(POWER)/$*.log

@@ -1,5 +1,6 @@
 include tools/sim.mk
 
+TB ?= tb
 SIM = $(BUILD)/sim
 SCAN_STAGE ?= 6_eco
 SCAN_CHAINS = 17
@@ -21,7 +22,7 @@ $(SIM)/scan_chains.svh: $(SIM)/$(SCAN_STAGE).v scripts/scan_chains.py
 	python3 scripts/scan_chains.py $< $(SCAN_CHAINS) > $@ 2> $(SIM)/scan_chains.txt || (cat $(SIM)/scan_chains.txt; false)
 
 # scan shift through every chain, from an unknown state
-SHIFT_SOURCES = tb/scan_shift_tb.sv $(SRAM_MODELS)
+SHIFT_SOURCES = $(TB)/scan_shift_tb.sv $(SRAM_MODELS)
 
 scan-shift: $(SIM)/$(SCAN_STAGE).v $(SIM)/scan_chains.svh $(SHIFT_SOURCES)
 	$(call gate_sim,scan_shift_tb,$(SIM_SEED),$(CELL_MODELS),$(SIM)) $(SHIFT_SOURCES) $< > $(SIM)/scan_shift.log 2>&1; \
@@ -39,7 +40,7 @@ scan-shift-case: $(SIM)/scan_case.v $(SIM)/scan_chains.svh $(SHIFT_SOURCES)
 	test "$$(grep -c '^PASS chain' $(SIM)/scan_shift_case.log)" -eq $$(($(SCAN_CHAINS) - 1))
 
 # control outputs after both resets at their minimum length, from an unknown state
-X_CHECK_SOURCES = $(RTL_FILES) $(SRAM_MODELS) tb/reset_x_tb.sv
+X_CHECK_SOURCES = $(RTL_FILES) $(SRAM_MODELS) $(TB)/reset_x_tb.sv
 
 x-check: $(X_CHECK_SOURCES)
 	mkdir -p $(SIM)
@@ -54,7 +55,7 @@ x-check-case: $(X_CHECK_SOURCES)
 	grep "x-check FAIL" $(SIM)/x_check_case.log
 
 # rising edges of every clock gate in the idle and 5.5 Mb/s power windows, against the specification's table
-GATING_TB = tb/cck_rsse_tb.sv tb/cck_rsse_gating_tb.sv
+GATING_TB = $(TB)/cck_rsse_tb.sv $(TB)/cck_rsse_gating_tb.sv
 GATING_TESTS = idle workload55
 GATING_CASES = gating_traceback_gate_open gating_quarter2_gate_open gating_chip_input_gate_open
 
