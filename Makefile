@@ -69,9 +69,12 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb flow/cts.tcl $(FLOW_COMMON)
 $(BUILD)/5_2_route.odb: $(BUILD)/4_1_cts.odb flow/route.tcl $(FLOW_COMMON)
 	INPUT_DB=$< $(call layout,$(BUILD)/5_route) flow/route.tcl > /dev/null || (tail -30 $(BUILD)/5_route.log; false)
 
-# setup repair on the extracted routed design, the last stage
+# setup repair on the extracted routed design, the last stage, unless the database is the release 1.2
+# change's, which its own stage writes
+ifndef ECO_DATABASE
 $(BUILD)/6_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl $(FLOW_COMMON)
 	INPUT_DB=$< $(call layout,$(basename $@)) flow/eco.tcl > /dev/null || (tail -30 $(basename $@).log; false)
+endif
 
 $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef: $(BUILD)/6_eco.odb
 	test -s $@

@@ -7,9 +7,8 @@ ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
   $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # the checks of the release 1.1 make files, run on the change's sources and layout
-ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) TB=$(ECO_SOURCES)/tb \
-  SIM_DEFINES='+define+CASE_DIR=\"$(ECO_SOURCES)/tests/cases\"' \
-  -o $(ECO_BUILD)/6_eco.odb -o $(ECO_BUILD)/synth/$(TOP).v -o $(ECO_SOURCES)/patched
+ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) TB=$(ECO_SOURCES)/tb ECO_DATABASE=1 \
+  SIM_DEFINES='+define+CASE_DIR=\"$(ECO_SOURCES)/tests/cases\"'
 
 .PHONY: eco-sources eco-synth eco-stage eco-registers eco-registers-case eco-function eco-frozen eco-equivalence eco-views eco-checks eco-picture signoff-eco
 
@@ -31,7 +30,7 @@ $(ECO_SOURCES)/patched: $(ECO_PATCH) $(wildcard rtl/*.sv model/*.py tb/*.sv) tes
 	touch $@
 
 $(ECO_BUILD)/synth/$(TOP).v: $(ECO_SOURCES)/patched $(CONSTRAINTS) tools/synth.tcl $(ECO_DESIGN)
-	$(MAKE) BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) -o $(ECO_SOURCES)/patched $@
+	$(MAKE) BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) ECO_DATABASE=1 $@
 
 # the functional change on the routed database of release 1.1
 $(ECO_BUILD)/6_eco.odb: $(BUILD)/6_eco.odb $(ECO_BUILD)/synth/$(TOP).v flow/tent_off_eco.tcl $(FLOW_COMMON)
