@@ -16,3 +16,20 @@ cck_rsse,setup_slack_ns,0.246211
 cck_rsse,synth_cells,127950
 cck_rsse,timed_endpoints,70115
 cck_rsse,wire_length_um,1.06041e+07
+cck_rsse_eco,bench_decision_offset_cycles,1850
+cck_rsse_eco,bench_recursion_cycles,44
+cck_rsse_eco,bench_symbol_cycles,109
+cck_rsse_eco,cell_area_um2,2.46001e+06
+cck_rsse_eco,core_area_um2,4.957e+06
+cck_rsse_eco,decision_offset_spread,0
+cck_rsse_eco,die_area_um2,5.06061e+06
+cck_rsse_eco,excepted_endpoints,1924
+cck_rsse_eco,exceptions,10
+cck_rsse_eco,hold_slack_ns,0.116691
+cck_rsse_eco,max_delays_ns,6
+cck_rsse_eco,period_ns,6.666
+cck_rsse_eco,power_mw,59.572
+cck_rsse_eco,setup_slack_ns,0.246202
+cck_rsse_eco,synth_cells,128112
+cck_rsse_eco,timed_endpoints,70151
+cck_rsse_eco,wire_length_um,1.06083e+07
