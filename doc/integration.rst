@@ -13,22 +13,45 @@ what is seen at its ports are given in the cck_rsse specification and in the
 cck_rsse interface. This document covers what the chip needs to place, connect,
 clock and time the block.
 
-Release 1.1 is the layout of commit e9f8c62. Its views are written from the
-routed database that the ECO stage leaves, in the closure run's ``make
-signoff`` from a clean checkout of that commit (run record *Release 1.1
-runs*). On that layout every timing check of sign-off passes, with a setup
-slack of +0.246 ns and a hold slack of +0.117 ns. Against release 1.0 (commit
-a0e4028) only the clock trees and the hold repair changed, so pins, outline,
-supplies and SRAMs stay as they were. The block is not signed off,
-because the mutant bar of control logic is open, and the README lists it.
-Figures below come from the views of that run unless another run is named.
+Release 1.2 is the layout of release 1.1, commit e9f8c62, with one
+functional change made as an ECO on its routed database: ring bit 6 becomes
+``tent_off``. Its views are written from the database that the change's ECO
+stage leaves (``build/eco``), and the figures below come from those views and
+from the change's sign-off run (run record *Release 1.2 change*) unless a run
+of release 1.1 is named. The block is not signed off, because the mutant bar
+of control logic is open, and the README lists it.
+
+Release 1.2 for the chip
+========================
+
+==========================  ==================================================
+item                        change from release 1.1
+==========================  ==================================================
+ring bit 6                  Now ``tent_off``. Firmware that writes 1 to it gets
+                            no tentative decisions for the packets that start
+                            while the core holds it, so bit 6 is no longer
+                            free. Bit 7 stays spare.
+pins, outline, abstract     None. The LEF is the same file, byte for byte.
+supplies, SRAMs             None.
+timing models               Every arc within 10 ps of release 1.1's. The
+                            largest changes are the clock-to-output arcs of
+                            ``dec_last`` (+9.9 ps at the slow corner, +3.3 ps
+                            at the fast) and ``chip_ready`` (+8.8 and +3.0 ps).
+constraints of the views    The registers that the port delays refer to
+                            (``-reference_pin``) are others, because the mean
+                            clock arrival moved by about 1 ps.
+scan                        Chains 2, 3 and 8 hold 1,048, 1,045 and 1,045
+                            flops and chain 16 holds 38.
+==========================  ==================================================
 
 Views
 =====
 
 ``make views`` writes every view into ``$(BUILD)/views`` (``build/flow/views``
 by default) from one routed database, named by the make variable ``VIEWS_DB``
-(default ``$(BUILD)/6_eco.odb``). It then checks the views against each
+(default ``$(BUILD)/6_eco.odb``). The same command writes the views of release
+1.2 into ``build/eco/views`` from the change's database, and those are the
+views handed over. It then checks the views against each
 other and against the port table of the cck_rsse interface (``make
 check-views``).
 
@@ -310,9 +333,10 @@ values reach the core as its section Crossing between the clocks states.
 Scan
 ====
 
-The block holds 17 scan chains. Chains 0 to 15 run on ``clk`` and hold 1,044 or
-1,045 flops each, and chain 16 runs on ``clk_ring`` with 37 flops (chains
-traced on the final netlist of the closure run, commit e9f8c62). Chain ``i``
+The block holds 17 scan chains. Chains 0 to 15 run on ``clk`` and hold 1,044 to
+1,048 flops each, and chain 16 runs on ``clk_ring`` with 38 flops (chains
+traced on the netlist of the release 1.2 ECO stage; release 1.1 had 1,044 or
+1,045 and 37). Chain ``i``
 enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, and no chain mixes the
 clocks. In shift both ``test_mode`` and ``scan_en`` are high, ``clk`` runs at
 25 MHz and both reset ports stay high. ``test_mode`` also bypasses the reset

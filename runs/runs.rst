@@ -30,13 +30,25 @@ a0e4028             sign-off   +0.195    0.000     +0.097     -                 
 e9f8c62             route      +0.098    0.000     +0.114     -                                  0    2.46 mm2   release_11_runs.rst
 e9f8c62             sign-off   +0.246    0.000     +0.117     -                                  0    2.46 mm2   release_11_runs.rst
 5556e32 (repeat)    sign-off   +0.246    0.000     +0.117     -                                  0    2.46 mm2   release_11_runs.rst
+1.2 trial 1         placement  -         -         -          -                                  -    -          release_12_eco.rst
+1.2 trial 2         route      -0.54     -8.885    +0.03      -                                  0    2.46 mm2   release_12_eco.rst
+1.2 trial 3         sign-off   -         -         -          -                                  -    2.46 mm2   release_12_eco.rst
+9549332 (ECO)       route      +0.098    0.000     +0.114     -                                  0    2.46 mm2   release_12_eco.rst
+9549332 (record)    sign-off   +0.246    0.000     +0.117     -                                  0    2.46 mm2   release_12_eco.rst
 ==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
 Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs*,
 *Second mutant run* and *Third mutant run* (testbench), *Gate-level power*,
-*Release 1.0 runs*, *Release 1.1 clock tree* and *Release 1.1 runs*. The
-release 1.1 closure run drew ``place_units.png`` and ``clock_tree.png``.
+*Release 1.0 runs*, *Release 1.1 clock tree*, *Release 1.1 runs* and
+*Release 1.2 change*. The release 1.1 closure run drew ``place_units.png`` and
+``clock_tree.png``, and the change's stage ``release_12_units.png``. Rows of
+release 1.2 are the change's ECO stage on the routed layout of release 1.1,
+trial 1 with hold repair over the whole design (2,594 cells touched, undone),
+trial 2 with the search register away from its clock leaf, and trial 3 the
+first sign-off run, stopped after its electrical and equivalence failures.
 
-``signoff.csv`` holds the main figures of the last whole run, the release 1.1
-record run (run record *Release 1.1 runs*). The sign-off command writes it
+``signoff.csv`` holds the main figures of each configuration's record run:
+``cck_rsse`` from the release 1.1 record run (run record *Release 1.1 runs*)
+and ``cck_rsse_eco`` from the release 1.2 record run (run record *Release 1.2
+change*). The sign-off command writes it
 when run with ``--record``, and it is not edited by hand.
