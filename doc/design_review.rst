@@ -353,8 +353,9 @@ configuration ``cck_rsse_eco``.
      - medium
      - The exceptions name only the six new registers, new sinks of the clock
        trees. No start cell is removed.
-     - Frozen check of ``cck_rsse_eco`` (passes, 9 cells added, none removed
-       or moved).
+     - Frozen check of ``cck_rsse_eco`` (passes: 9 cells added, none
+       removed, resized or moved, 39 nets rerouted, the six new sinks the
+       only change of the clock trees).
    * - E4
      - Packet P ends in cycle ``L`` and packet Q (``tent_off`` 1) starts in
        ``L + 1``. P's last pulse is due in ``L + 44``, so a design that gates
@@ -375,7 +376,7 @@ configuration ``cck_rsse_eco``.
        clock's leaf net, and the chain description is traced again from the
        ECO's netlist.
      - Scan shift through all 17 chains of the ECO's netlist (``make
-       eco-checks``).
+       eco-checks``, passes; chain 16 on ``clk_ring`` holds 38 flops).
    * - E6
      - The case files carried only ring bits 5:0, the model had no
        ``tent_off``, and the bench matched tentative event ``i`` to symbol

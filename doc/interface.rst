@@ -322,6 +322,12 @@ usual. ``tent_data`` changes only in a cycle with ``tent_valid`` high, so such a
 packet leaves it at the value of the most recent pulse of any packet, or at 0
 if no pulse has come since ``rst_n``.
 
+After ``rst_n`` the core takes ``tent_off`` from the ring's held value, with
+the other fields, before ``chip_ready`` rises, so a ring that holds 1 silences
+the first packet after the reset too. After ``rst_ring_n`` alone the core takes
+the reset value 0 by the rule of section Crossing between the clocks, while a
+packet already taken keeps its own value.
+
 ``tent_off`` belongs to release 1.2. In release 1.1 bit 6 is spare and every
 complete symbol gives a pulse.
 

@@ -511,7 +511,9 @@ A later change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, named in its commit and in a run record. The outline is frozen
 with the RTL at the size given under Floorplan, and the bench's coverage runs
 in CI from the freeze on. Timing is closed on the frozen RTL by the routed ECO
-stage, which sizes cells on the extracted layout.
+stage, which sizes cells on the extracted layout. Release 1.2 changes the RTL
+only through the patch of its functional ECO (section Release 1.2 change), so
+the frozen RTL still builds release 1.1.
 
 Release 1.2 change
 ==================
