@@ -190,3 +190,57 @@ sign-off's mutant check says nothing about it. The bad copies of the bench's
 development stand in: the tentative pulse gated by the packet register or by
 the core's live configuration, a ring reset that leaves bit 6, and an update
 that clears bit 7 each fail a new test (review table, E4 to E8).
+
+Closure run
+-----------
+
+``make signoff THREADS=8`` in a clean checkout of commit 647a24f, with
+``build/`` a link to an empty folder under ``/var/cache``, rebuilt release 1.1
+from the sources, then the change on its database, and ran both sign-off
+configurations and every own check on both, in 74 minutes. Release 1.1's
+layout was routed after 4 minutes and the change's stage had written its
+database 3 minutes later; the two whole sign-off runs took 27 and 22 minutes.
+Every own check passed on both layouts: the routed slack in both modes, the
+scan shift through all 17 chains, the four-state reset check, the gated-clock
+check, the equivalence proof (34 s and 36 s), the views and their check, the
+power measurement, the clock-tree check with the four misses of release 1.1
+listed, and for the change the register check and the picture. ::
+
+    SIGNOFF OPEN cck_rsse (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 548 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN cck_rsse_eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+
+Release 1.1's configuration gave the figures of its record run, and the
+change's configuration those of its record run above, every one equal but
+the bench's simulation time. Both leave open only the control mutant bar,
+12 of 20 against 14.
+
+Release run
+-----------
+
+``signoff run signoff/cck_rsse_eco.toml --release -j 7`` in a clean checkout
+of commit 45e1707, on the build of the closure run, took 26 minutes. A first
+try beside the closure run's own sign-off runs filled the machine's memory
+and was stopped, with no verdict. ::
+
+    FAIL  mutants      1 of 2 items passed, 1507 s
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+    PASS  frozen       7 of 7 items passed, 545 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL cck_rsse_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+The release bars allow nothing open, so the control mutant bar fails the run,
+as it failed release 1.1's. Every other check passes, and release 1.2 is not
+signed off.
+
+Record run of release 1.1
+-------------------------
+
+``signoff run signoff/cck_rsse.toml --record -j 7`` in the same clean checkout
+of commit 45e1707, on the closure run's build, took 28 minutes and ended
+SIGNOFF OPEN with 28 checks passed and the control mutant bar open. It wrote
+release 1.1's rows of ``runs/signoff.csv`` again with the values that they
+already held, since that layout did not change.

@@ -35,6 +35,9 @@ e9f8c62             sign-off   +0.246    0.000     +0.117     -                 
 1.2 trial 3         sign-off   -         -         -          -                                  -    2.46 mm2   release_12_eco.rst
 9549332 (ECO)       route      +0.098    0.000     +0.114     -                                  0    2.46 mm2   release_12_eco.rst
 9549332 (record)    sign-off   +0.246    0.000     +0.117     -                                  0    2.46 mm2   release_12_eco.rst
+647a24f (closure)   sign-off   +0.246    0.000     +0.117     -                                  0    2.46 mm2   release_12_eco.rst
+45e1707 (release)   sign-off   +0.246    0.000     +0.117     -                                  0    2.46 mm2   release_12_eco.rst
+45e1707 (1.1 rec.)  sign-off   +0.246    0.000     +0.117     -                                  0    2.46 mm2   release_12_eco.rst
 ==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
 Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs*,
@@ -48,7 +51,7 @@ trial 2 with the search register away from its clock leaf, and trial 3 the
 first sign-off run, stopped after its electrical and equivalence failures.
 
 ``signoff.csv`` holds the main figures of each configuration's record run:
-``cck_rsse`` from the release 1.1 record run (run record *Release 1.1 runs*)
-and ``cck_rsse_eco`` from the release 1.2 record run (run record *Release 1.2
+``cck_rsse`` from the release 1.1 record runs (run records *Release 1.1 runs*
+and *Release 1.2 change*, equal values) and ``cck_rsse_eco`` from the release 1.2 record run (run record *Release 1.2
 change*). The sign-off command writes it
 when run with ``--record``, and it is not edited by hand.
