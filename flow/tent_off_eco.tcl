@@ -6,12 +6,27 @@ set reports $::env(BUILD)/reports
 file mkdir $reports
 set max_sinks 8
 
+# register names of the patched synthesis, from its register record
+set register_names [dict create]
+set record [open $::env(REGISTERS)]
+foreach line [split [read $record] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line "\t"] source fate instance
+  if {$fate eq "kept"} { dict set register_names $source $instance }
+}
+close $record
+
+proc register_name {source} {
+  if {![dict exists $::register_names $source]} { error "eco: no register $source in $::env(REGISTERS)" }
+  dict get $::register_names $source
+}
+
 # queries
 proc register {source} {
   global block
+  set wanted [register_name $source]
   foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[string first "$source\$" $name] == 0} { return $inst }
+    if {[string map {\\ {}} [$inst getName]] eq $wanted} { return $inst }
   }
   error "eco: no register $source"
 }
@@ -175,8 +190,7 @@ proc new_register {source neighbour reset data place} {
   set place [center $next]
 
   set output [new_net [string map {[ \\[ ] \\]} $source]]
-  set name [string map {[ \\[ ] \\]} $source]\$_DFF_PP0_
-  if {$source eq "u_chip_input.packet_tent_off"} { set name [string map {_DFF_PP0_ _DFFE_PP0P_} $name] }
+  set name [string map {[ \\[ ] \\]} [register_name $source]]
   set flop [new_cell sg13g2_sdfrbpq_1 $name $place]
   [$flop findITerm Q] connect $output
   [$flop findITerm D] connect $data

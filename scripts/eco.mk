@@ -35,7 +35,7 @@ $(ECO_BUILD)/synth/$(TOP).v: $(ECO_SOURCES)/patched $(CONSTRAINTS) tools/synth.t
 # the functional change on the routed database of release 1.1
 $(ECO_BUILD)/6_eco.odb: $(BUILD)/6_eco.odb $(ECO_BUILD)/synth/$(TOP).v flow/tent_off_eco.tcl $(FLOW_COMMON)
 	mkdir -p $(ECO_BUILD)
-	INPUT_DB=$< BUILD=$(ECO_BUILD) $(call layout,$(ECO_BUILD)/6_eco) flow/tent_off_eco.tcl > /dev/null || (tail -30 $(ECO_BUILD)/6_eco.log; false)
+	INPUT_DB=$< BUILD=$(ECO_BUILD) REGISTERS=$(ECO_BUILD)/synth/registers.tsv $(call layout,$(ECO_BUILD)/6_eco) flow/tent_off_eco.tcl > /dev/null || (tail -30 $(ECO_BUILD)/6_eco.log; false)
 
 $(ECO_BUILD)/final/$(TOP).def $(ECO_BUILD)/final/$(TOP).v $(ECO_BUILD)/final/$(TOP).spef: $(ECO_BUILD)/6_eco.odb
 	test -s $@
