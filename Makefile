@@ -4,13 +4,14 @@ SDC ?= constraints/layout.sdc
 KLAYOUT ?= klayout
 
 TOP := $(shell jq -r .top $(DESIGN))
+CONFIG ?= $(TOP)
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN))
 MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 include tools/tools.mk
 
-export THREADS TOP SDC BUILD
+export THREADS TOP SDC BUILD CONFIG
 
 .PHONY: all ci synth units floorplan place cts route eco pictures clock-tree clock-tree-case check-floorplan check-floorplan-case early equivalence equivalence-case clean
 .DELETE_ON_ERROR:
@@ -52,7 +53,7 @@ $(BUILD)/2_2_scan_replace.odb: $(BUILD)/2_1_floorplan.odb flow/scan_replace.tcl 
 $(BUILD)/2_3_power.odb: $(BUILD)/2_2_scan_replace.odb flow/power.tcl $(FLOW_COMMON)
 	INPUT_DB=$< $(call layout,$(basename $@)) flow/power.tcl > /dev/null || (tail -30 $(basename $@).log; false)
 
-$(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_power.odb flow/global_place.tcl $(FLOW_COMMON)
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_3_power.odb flow/global_place.tcl flow/spares.tcl $(FLOW_COMMON)
 	INPUT_DB=$< $(call layout,$(basename $@)) flow/global_place.tcl > /dev/null || (tail -30 $(basename $@).log; false)
 
 $(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
@@ -87,7 +88,10 @@ eco: $(BUILD)/6_eco.odb
 
 # layout pictures: placement and units from the placed design, the clock tree from the routed one
 $(BUILD)/place.png: $(BUILD)/3_3_place.odb scripts/pictures.tcl scripts/palette_png.py
-	STAGE=place DEF=$(basename $<).def OUT=$(BUILD) $(call picture,$(BUILD)/pictures) scripts/pictures.tcl > /dev/null
+	mkdir -p $(BUILD)/reports
+	grep -o "spare_[0-9]*_[0-9]*_flop0 " $(basename $<).def | sort -u > $(BUILD)/reports/spare_marks.txt || true
+	if test -s $(BUILD)/reports/spare_marks.txt; then export MARKED_CELLS=$(BUILD)/reports/spare_marks.txt MARKED_TEXT="spare groups"; fi; \
+	  STAGE=place DEF=$(basename $<).def OUT=$(BUILD) $(call picture,$(BUILD)/pictures) scripts/pictures.tcl > /dev/null
 	python3 scripts/palette_png.py --key $(BUILD)/place_units.txt $(BUILD)/place_units.ppm $(BUILD)/place_units.png
 	rm $(BUILD)/place_units.ppm
 
@@ -117,7 +121,7 @@ check-floorplan-case: $(BUILD)/3_3_place.odb tests/cases/floorplan_unmirrored_ma
 	grep "^FAIL macro:lane0:orientation" $(BUILD)/case_unmirrored.log
 
 early: $(BUILD)/3_3_place.odb
-	signoff run signoff/$(TOP).toml --early $(basename $<).def
+	signoff run signoff/$(CONFIG).toml --early $(basename $<).def --out $(SIGNOFF_OUT)/$(CONFIG)_early
 
 # equivalence of the last layout's netlist to the source, in functional mode
 LAST_DB := $(BUILD)/6_eco.odb
@@ -154,6 +158,7 @@ include scripts/eco.mk
 include scripts/sim.mk
 include scripts/views.mk
 include scripts/power.mk
+include scripts/compact.mk
 
 clean:
 	rm -rf $(BUILD)

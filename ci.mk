@@ -1,9 +1,19 @@
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci model-test cases-current function goals slack slack-case
+.PHONY: ci ci-release model-test cases-current function goals slack slack-case
 
-# every landing: model, sources and bench, then the flow as far as it is written
-ci: model-test cases-current function x-check x-check-case gating gating-case all goals check-floorplan-case clock-tree-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power power-case early \
+# every landing: release 1.1 and its change as far as their checks go, and beside them the derivative's
+# layout through routing with its own checks, each in a build folder and at a thread count of its own
+ci: eco-sources
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) compact-ci > $(SIGNOFF_OUT)/compact_ci.log 2>&1 & compact=$$!; \
+	  $(MAKE) ci-release; release=$$?; \
+	  wait $$compact; derivative=$$?; \
+	  echo "derivative's checks:"; cat $(SIGNOFF_OUT)/compact_ci.log; \
+	  echo "release 1.1 and 1.2: exit $$release, derivative: exit $$derivative"; \
+	  test $$release -eq 0 -a $$derivative -eq 0
+
+ci-release: model-test cases-current function x-check x-check-case gating gating-case all goals check-floorplan-case clock-tree-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power power-case early \
   eco-function eco-stage eco-registers eco-registers-case eco-frozen eco-equivalence
 
 model-test:
@@ -15,11 +25,11 @@ cases-current:
 	test -z "$$(git status --porcelain -- tests/cases)" || (git status --short -- tests/cases; false)
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # the goals hold bench figures and the die area, which only the placed layout gives
 goals: $(BUILD)/final/$(TOP).def
-	signoff run signoff/$(TOP).toml --only bench,placement,goals -D build=$(BUILD) --out $(SIGNOFF_OUT)/goals
+	signoff run signoff/$(CONFIG).toml --only bench,placement,goals -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(CONFIG)_goals
 
 # routed setup and hold in both modes and the router's violations
 slack: $(BUILD)/final/$(TOP).def
@@ -39,6 +49,7 @@ slack-case:
 .PHONY: signoff signoff-base
 signoff: signoff-base eco-checks
 	signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) --out $(SIGNOFF_OUT)/eco_full
+	$(MAKE) signoff-compact
 
 signoff-base: all slack scan-shift x-check gating equivalence views power clock-tree
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/full
+	signoff run signoff/$(CONFIG).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/full

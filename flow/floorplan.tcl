@@ -93,14 +93,47 @@ proc snap {value grid} {
   expr {round($value / $grid) * $grid}
 }
 
+# lower edge of a pair from its place in the macro plan: the middle of its band, or beside the middle band
+# or the core's top edge, outside the halo
+proc pair_bottom {label pair_height} {
+  global macro_plan band_bottom lane_band middle_bottom middle_band macro_halo core_y core_height row_height
+  set place [dict get $macro_plan $label]
+  switch $place {
+    "lane band" {
+      set band_y [dict get $band_bottom [string range $label 4 end]]
+      return [snap [expr {$band_y + ($lane_band - $pair_height) / 2}] $row_height]
+    }
+    "middle band" {
+      return [snap [expr {$middle_bottom + ($middle_band - $pair_height) / 2}] $row_height]
+    }
+    "below middle" {
+      return [expr {floor(($middle_bottom - $macro_halo - $pair_height) / $row_height) * $row_height}]
+    }
+    "above middle" {
+      return [expr {ceil(($middle_bottom + $middle_band + $macro_halo) / $row_height) * $row_height}]
+    }
+    "core bottom" {
+      return [expr {ceil($core_y / $row_height) * $row_height}]
+    }
+    "core top" {
+      return [expr {floor(($core_y + $core_height - $pair_height) / $row_height) * $row_height}]
+    }
+  }
+  error "floorplan: no place $place for $label"
+}
+
 # Each pair faces its channel: the lower macro is mirrored so that its pins, on one long edge, face up.
-proc place_pair {pair band_y band_height} {
-  global core_x west_column pair_channel row_height site_width dbu
+proc place_pair {label pair} {
+  global core_x core_y core_height west_column pair_channel row_height site_width dbu
   set low [dict get $pair low]
   set high [dict get $pair high]
   set height [expr {[[$low getMaster] getHeight] / double($dbu)}]
-  set low_y [snap [expr {$band_y + ($band_height - 2 * $height - $pair_channel) / 2}] $row_height]
+  set low_y [pair_bottom $label [expr {2 * $height + $pair_channel}]]
   set high_y [snap [expr {$low_y + $height + $pair_channel}] $row_height]
+  if {$high_y + $height > $core_y + $core_height} {
+    set low_y [expr {$low_y - $row_height}]
+    set high_y [expr {$high_y - $row_height}]
+  }
   set x [snap [expr {$core_x + $west_column}] $site_width]
   place_macro -macro_name [$low getName] -location [list $x $low_y] -orientation MX
   place_macro -macro_name [$high getName] -location [list $x $high_y] -orientation R0
@@ -114,9 +147,9 @@ proc place_pair {pair band_y band_height} {
 }
 
 foreach lane $lanes {
-  place_pair [dict get $tail_pairs $lane] [dict get $band_bottom $lane] $lane_band
+  place_pair lane$lane [dict get $tail_pairs $lane]
 }
-place_pair $decision_pair $middle_bottom $middle_band
+place_pair decision $decision_pair
 
 # keep-outs: a halo on the back and both ends, a narrow strip on the pin edge
 proc um {value} {

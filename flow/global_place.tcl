@@ -21,6 +21,11 @@ foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   repair_tie_fanout -separation 2 $library/$cell/$pin
 }
 
+# spare groups, fixed before placement
+if {[llength $spare_cells]} {
+  source flow/spares.tcl
+}
+
 # first placement, timed at the operating clock, to find where the flops land for the scan chains
 global_placement -timing_driven -density $place_density
 

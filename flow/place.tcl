@@ -36,6 +36,8 @@ set macro_area 0.0
 set scan_cells [lmap {plain scan} $scan_flops {set scan}]
 set flops 0
 set gated 0
+set spare_area 0.0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] / double($dbu) * [$master getHeight] / double($dbu)}]
@@ -43,6 +45,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_flops [expr {[$master getName] in $scan_cells}]
+    continue
   }
   if {[$master getName] ni $scan_cells} continue
   incr flops
@@ -57,6 +64,10 @@ puts $summary "cell_area_um2 [format %.0f $cell_area]"
 puts $summary "macro_area_um2 [format %.0f $macro_area]"
 puts $summary "utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_area}]]"
 puts $summary "flops $flops"
+if {[llength $spare_cells]} {
+  puts $summary "spare_area_um2 [format %.0f $spare_area]"
+  puts $summary "spare_flops $spare_flops"
+}
 puts $summary "flops_behind_gates_pct [format %.1f [expr {100.0 * $gated / max($flops, 1)}]]"
 puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"

@@ -32,7 +32,7 @@ proc clock_source {net} {
 set scan_cells [lmap {plain scan} $scan_flops {set scan}]
 set chains [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_cells} continue
+  if {[[$inst getMaster] getName] ni $scan_cells || [string match spare_* [$inst getName]]} continue
   set source [clock_source [[$inst findITerm CLK] getNet]]
   switch -- $source {
     clk { dict lappend chains core $inst }

@@ -5,13 +5,32 @@ set decision_macro RM_IHPSG13_1P_256x64_c2_bm_bist
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
 
+# the sign-off configuration that the flow builds
+set configuration $::env(CONFIG)
+
 # floorplan
-set core_utilization 0.56
-set die_aspect 1.6
 set core_margin 10.0
-# The outline is frozen with the RTL. These are the core's width and height that the netlist's area gave
-# at 56%, which make the die 2846.72 x 1777.70 um once the rows are snapped to the sites.
-set core_size {2826.72 1757.70}
+switch $configuration {
+  cck_rsse - cck_rsse_eco {
+    set core_utilization 0.56
+    set die_aspect 1.6
+    # The outline is frozen with the RTL. These are the core's width and height that the netlist's area gave
+    # at 56%, which make the die 2846.72 x 1777.70 um once the rows are snapped to the sites.
+    set core_size {2826.72 1757.70}
+    set macro_plan {lane0 {lane band} decision {middle band} lane1 {lane band}}
+  }
+  cck_rsse_compact {
+    set core_utilization 0.62
+    set die_aspect 1.0
+    # The largest core of whole sites and rows that the square slot of 2,134.1 um takes with the margin:
+    # a die of 2133.92 x 2133.02 um.
+    set core_size {2113.92 2113.02}
+    set macro_plan {lane0 {below middle} decision {core bottom} lane1 {above middle}}
+  }
+  default {
+    error "settings: no configuration $configuration"
+  }
+}
 # cell area at placement over the netlist's with scan flops, from the first placement: repair and ties
 set placement_growth 1.12
 set site CoreSite
@@ -53,8 +72,27 @@ set topmetal1_pitch 75.6
 set macro_strap_width 1.8
 set macro_strap_pitch 10.0
 
+# spare cell groups for metal-only fixes, none in release 1.x
+set spare_cells {}
+if {$configuration eq "cck_rsse_compact"} {
+  set spare_cells {
+    flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1 nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1
+    nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 buf sg13g2_buf_1
+    mux sg13g2_mux2_1 xor sg13g2_xor2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1
+  }
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+# inputs tied high, every other input low: the flops' resets held inactive, and enough others that one
+# tie-high cell takes its fanout
+set spare_high_pins {flop0 RESET_B flop1 RESET_B nand0 A nand0 B nand1 A nand1 B xor A xor B}
+set spare_tie_fanout 8
+set spare_distance 150.0
+# groups on a hexagonal grid of this radius, which leaves room for the groups that move off macros
+set spare_grid_radius 153.0
+
 # placement
-set place_density 0.62
+set place_density [expr {$configuration eq "cck_rsse_compact" ? 0.70 : 0.62}]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set global_route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

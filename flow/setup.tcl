@@ -55,6 +55,9 @@ proc buffer_ports_at_pins {ports cell} {
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 
+  # only cells within this reach of a pin are tested for overlap, and a buffer never stands further away
+  set reach 1000.0
+
   foreach port $ports {
     set name [get_full_name $port]
     set bterm [sta::sta_to_db_port $port]
@@ -65,7 +68,7 @@ proc buffer_ports_at_pins {ports cell} {
     # nearest free site, row by row outward from the pin
     set nearby [lmap box $taken {
       lassign $box x1 y1 x2 y2
-      expr {abs(($x1 + $x2) / 2 - $pin_x) < 200 * $dbu + ($x2 - $x1) / 2 && abs(($y1 + $y2) / 2 - $pin_y) < 200 * $dbu + ($y2 - $y1) / 2 ? $box : [continue]}
+      expr {abs(($x1 + $x2) / 2 - $pin_x) < $reach * $dbu + ($x2 - $x1) / 2 && abs(($y1 + $y2) / 2 - $pin_y) < $reach * $dbu + ($y2 - $y1) / 2 ? $box : [continue]}
     }]
     set best ""
     set best_cost 1e18
@@ -99,7 +102,7 @@ proc buffer_ports_at_pins {ports cell} {
         }
       }
     }
-    if {$best eq ""} { error "port buffers: no free site near $name" }
+    if {$best eq "" || $best_cost > $reach * $dbu} { error "port buffers: no free site near $name" }
     lassign $best x y orient
 
     set label [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]

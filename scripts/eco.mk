@@ -7,12 +7,12 @@ ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_
   $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # the checks of the release 1.1 make files, run on the change's sources and layout
-ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) TB=$(ECO_SOURCES)/tb ECO_DATABASE=1 \
+ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) CONFIG=cck_rsse_eco TB=$(ECO_SOURCES)/tb ECO_DATABASE=1 \
   SIM_DEFINES='+define+CASE_DIR=\"$(ECO_SOURCES)/tests/cases\"'
 
 .PHONY: eco-sources eco-synth eco-stage eco-registers eco-registers-case eco-function eco-frozen eco-equivalence eco-views eco-checks eco-picture signoff-eco
 
-ifneq ($(BUILD),$(ECO_BUILD))
+ifeq ($(CONFIG),$(TOP))
 
 eco-sources: $(ECO_SOURCES)/patched
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v
@@ -30,7 +30,7 @@ $(ECO_SOURCES)/patched: $(ECO_PATCH) $(wildcard rtl/*.sv model/*.py tb/*.sv) tes
 	touch $@
 
 $(ECO_BUILD)/synth/$(TOP).v: $(ECO_SOURCES)/patched $(CONSTRAINTS) tools/synth.tcl $(ECO_DESIGN)
-	$(MAKE) BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) ECO_DATABASE=1 $@
+	$(MAKE) BUILD=$(ECO_BUILD) DESIGN=$(ECO_DESIGN) CONFIG=cck_rsse_eco ECO_DATABASE=1 $@
 
 # the functional change on the routed database of release 1.1
 $(ECO_BUILD)/6_eco.odb: $(BUILD)/6_eco.odb $(ECO_BUILD)/synth/$(TOP).v flow/tent_off_eco.tcl $(FLOW_COMMON)

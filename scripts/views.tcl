@@ -20,3 +20,26 @@ write_verilog -include_pwr_gnd $views/$top.pg.v
 
 # routed design for the GDS stream
 write_def $views/$top.def
+
+# spare groups for metal-only fixes, with their places
+if {[llength $spare_cells]} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_([0-9]+)_([0-9]+)_(.+)$} [$inst getName] -> column row cell]} continue
+    dict lappend groups "$column $row" $inst
+  }
+  set listing [open $views/${top}_spares.txt w]
+  puts $listing "# spare groups of the routed block, written by scripts/views.tcl from its database"
+  puts $listing "# group, lower left corner and width in um, row orientation, cells from west to east"
+  foreach key [lsort -dictionary [dict keys $groups]] {
+    set insts [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} [dict get $groups $key]]
+    set first [lindex $insts 0]
+    set last [lindex $insts end]
+    lassign [$first getLocation] x y
+    set width [expr {[[$last getBBox] xMax] - $x}]
+    puts $listing [format "spare_%s_%s %9.2f %9.2f %6.2f %-3s %s" {*}$key [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+      [ord::dbu_to_microns $width] [$first getOrient] [join [lmap inst $insts {[$inst getMaster] getName}] " "]]
+  }
+  close $listing
+}
