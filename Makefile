@@ -87,13 +87,14 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def scripts/def_to_gds.py
 eco: $(BUILD)/6_eco.odb
 
 # layout pictures: placement and units from the placed design, the clock tree from the routed one
-$(BUILD)/place.png: $(BUILD)/3_3_place.odb scripts/pictures.tcl scripts/palette_png.py
+$(BUILD)/place.png: $(BUILD)/3_3_place.odb scripts/pictures.tcl scripts/palette_png.py scripts/congestion_map.py
 	mkdir -p $(BUILD)/reports
 	grep -o "spare_[0-9]*_[0-9]*_flop0 " $(basename $<).def | sort -u > $(BUILD)/reports/spare_marks.txt || true
 	if test -s $(BUILD)/reports/spare_marks.txt; then export MARKED_CELLS=$(BUILD)/reports/spare_marks.txt MARKED_TEXT="spare groups"; fi; \
 	  STAGE=place DEF=$(basename $<).def OUT=$(BUILD) $(call picture,$(BUILD)/pictures) scripts/pictures.tcl > /dev/null
 	python3 scripts/palette_png.py --key $(BUILD)/place_units.txt $(BUILD)/place_units.ppm $(BUILD)/place_units.png
 	rm $(BUILD)/place_units.ppm
+	python3 scripts/congestion_map.py $(BUILD)/reports/place_congestion.rpt $(basename $<).def > $(BUILD)/reports/place_congestion_map.txt
 
 $(BUILD)/clock_tree.png: $(BUILD)/final/$(TOP).def scripts/pictures.tcl scripts/palette_png.py
 	STAGE=route DEF=$< OUT=$(BUILD) $(call picture,$(BUILD)/clock_tree) scripts/pictures.tcl > /dev/null
@@ -103,22 +104,40 @@ $(BUILD)/clock_tree.png: $(BUILD)/final/$(TOP).def scripts/pictures.tcl scripts/
 # the clk tree's figures on the routed layout at the slow corner, against the targets of release 1.1
 clock-tree: $(BUILD)/final/$(TOP).def power
 	DEF=$< SPEF=$(BUILD)/6_eco_slow.spef REPORT=$(BUILD)/reports/clock_tree.txt $(call picture,$(BUILD)/clock_tree_figures) scripts/clock_tree.tcl > /dev/null
-	python3 scripts/clock_tree_check.py $(BUILD)/reports/clock_tree.txt $(POWER_REPORT) tb/pending
+	python3 scripts/clock_tree_check.py $(CONFIG) $(BUILD)/reports/clock_tree.txt $(POWER_REPORT) tb/pending
 
-# the check must fail on the tree of release 1.0, 26 levels deep
-clock-tree-case: tests/cases/clock_tree_deep.txt scripts/clock_tree_check.py
-	! python3 scripts/clock_tree_check.py $< /dev/null /dev/null > $(BUILD)/clock_tree_case.txt
-	grep "^FAIL clock_tree_levels: 26 " $(BUILD)/clock_tree_case.txt
+# the check must fail on the tree of release 1.0, 26 levels deep, and a row of release 1.1 must not
+# excuse the derivative's figure
+clock-tree-case: tests/cases/clock_tree_deep.txt tests/cases/pending_release_rows.txt scripts/clock_tree_check.py
+	mkdir -p $(BUILD)
+	! python3 scripts/clock_tree_check.py $(CONFIG) $< /dev/null /dev/null > $(BUILD)/clock_tree_case.txt
+	grep "^FAIL $(CONFIG).clock_tree_levels: 26 " $(BUILD)/clock_tree_case.txt
+	! python3 scripts/clock_tree_check.py cck_rsse $< /dev/null tests/cases/pending_release_rows.txt > $(BUILD)/clock_tree_rows.txt
+	grep "^PASS cck_rsse.clock_tree_levels: 26 .*, listed as pending" $(BUILD)/clock_tree_rows.txt
+	! python3 scripts/clock_tree_check.py cck_rsse_compact $< /dev/null tests/cases/pending_release_rows.txt > $(BUILD)/clock_tree_rows.txt
+	grep "^FAIL cck_rsse_compact.clock_tree_levels: 26 .*, not listed" $(BUILD)/clock_tree_rows.txt
 
-# floorplan and scan targets
+# floorplan and scan targets of the configuration
 check-floorplan: $(BUILD)/3_3_place.odb
 	DEF=$(basename $<).def $(floorplan_check) scripts/check_floorplan.tcl
 
-# the check must fail on a pair whose lower macro is not mirrored
-check-floorplan-case: $(BUILD)/3_3_place.odb tests/cases/floorplan_unmirrored_macro.sed
+# the check must fail on a pair whose lower macro is not mirrored, and on the derivative also on a 1.6:1
+# outline of its area and on a spare flop put on a scan chain
+check-floorplan-case: $(BUILD)/3_3_place.odb tests/cases/floorplan_unmirrored_macro.sed tests/cases/floorplan_wide_outline.sed tests/cases/floorplan_spare_on_chain.sed
 	sed -f tests/cases/floorplan_unmirrored_macro.sed $(basename $<).def > $(BUILD)/case_unmirrored.def
 	! DEF=$(BUILD)/case_unmirrored.def $(floorplan_check) scripts/check_floorplan.tcl > $(BUILD)/case_unmirrored.log
 	grep "^FAIL macro:lane0:orientation" $(BUILD)/case_unmirrored.log
+ifeq ($(CONFIG),cck_rsse_compact)
+	sed -f tests/cases/floorplan_wide_outline.sed $(basename $<).def > $(BUILD)/case_wide_outline.def
+	! DEF=$(BUILD)/case_wide_outline.def $(floorplan_check) scripts/check_floorplan.tcl > $(BUILD)/case_wide_outline.log
+	grep "^FAIL outline:width: die width 2698.56 um" $(BUILD)/case_wide_outline.log
+	grep "^FAIL outline:aspect: die 2698.56 x 1686.58 um" $(BUILD)/case_wide_outline.log
+	sed -f tests/cases/floorplan_spare_on_chain.sed $(basename $<).def > $(BUILD)/case_spare_on_chain.def
+	! DEF=$(BUILD)/case_spare_on_chain.def $(floorplan_check) scripts/check_floorplan.tcl > $(BUILD)/case_spare_on_chain.log
+	grep -A1 "^FAIL spares:flops: " $(BUILD)/case_spare_on_chain.log | grep "^  spare_0_0_flop0 SCD on net "
+	grep -A1 "^FAIL spares:chains: " $(BUILD)/case_spare_on_chain.log | grep "^  spare_0_0_flop0 reached by the walk of chain "
+	grep -E "^FAIL scan:chain[0-9]+: .*, 1 spare flops reached," $(BUILD)/case_spare_on_chain.log
+endif
 
 early: $(BUILD)/3_3_place.odb
 	signoff run signoff/$(CONFIG).toml --early $(basename $<).def --out $(SIGNOFF_OUT)/$(CONFIG)_early

@@ -33,16 +33,23 @@ goals: $(BUILD)/final/$(TOP).def
 
 # routed setup and hold in both modes and the router's violations
 slack: $(BUILD)/final/$(TOP).def
-	python3 scripts/check_slack.py $(BUILD)/reports/route_timing_func.txt tb/pending routed_slack_func
-	python3 scripts/check_slack.py $(BUILD)/reports/route_timing_shift.txt tb/pending routed_slack_shift
+	python3 scripts/check_slack.py $(CONFIG) $(BUILD)/reports/route_timing_func.txt tb/pending routed_slack_func
+	python3 scripts/check_slack.py $(CONFIG) $(BUILD)/reports/route_timing_shift.txt tb/pending routed_slack_shift
 	test -f $(BUILD)/reports/eco_drc.rpt
 	violations=$$(grep -c "violation type" $(BUILD)/reports/eco_drc.rpt); echo "router violations $$violations"; \
-	  test $$violations -eq 0 || grep -q "^router_drc " tb/pending
+	  test $$violations -eq 0 || grep -q "^$(CONFIG).router_drc " tb/pending
 
-# the slack check must fail on a negative slack that nothing lists
-slack-case:
-	! python3 scripts/check_slack.py tests/cases/slack_negative.rpt /dev/null routed_slack_func
-	! python3 scripts/check_slack.py tests/cases/slack_negative_zero.rpt /dev/null routed_slack_func
+# the slack check must fail on a negative slack that nothing lists, and on one that only another
+# configuration's row lists
+slack-case: tests/cases/slack_negative.rpt tests/cases/slack_negative_zero.rpt tests/cases/pending_release_rows.txt scripts/check_slack.py
+	mkdir -p $(BUILD)
+	! python3 scripts/check_slack.py $(CONFIG) tests/cases/slack_negative.rpt /dev/null routed_slack_func > $(BUILD)/slack_case.txt
+	grep "^FAIL $(CONFIG).routed_slack_func: setup slack -0.210 ns" $(BUILD)/slack_case.txt
+	! python3 scripts/check_slack.py $(CONFIG) tests/cases/slack_negative_zero.rpt /dev/null routed_slack_func > $(BUILD)/slack_case.txt
+	grep "^FAIL $(CONFIG).routed_slack_func: setup slack -0.000 ns" $(BUILD)/slack_case.txt
+	python3 scripts/check_slack.py cck_rsse tests/cases/slack_negative.rpt tests/cases/pending_release_rows.txt routed_slack_func
+	! python3 scripts/check_slack.py cck_rsse_compact tests/cases/slack_negative.rpt tests/cases/pending_release_rows.txt routed_slack_func > $(BUILD)/slack_case.txt
+	grep "^FAIL cck_rsse_compact.routed_slack_func: .*, not listed" $(BUILD)/slack_case.txt
 
 # outside CI: every stage of release 1.1 and of the change from the sources, both whole sign-off runs
 # and the project's own checks on both

@@ -43,13 +43,62 @@ proc covers {outer inner} {
   expr {$ox1 <= $ix1 + 0.001 && $oy1 <= $iy1 + 0.001 && $ox2 >= $ix2 - 0.001 && $oy2 >= $iy2 - 0.001}
 }
 
+# The specification's targets for each configuration stand here, apart from the flow's settings, so that
+# a wrong setting fails. A pair's place is one of: a lane band (half the lanes below the middle band),
+# the middle band, beside the middle band below or above it outside the halo, or at the core's top.
+switch $configuration {
+  cck_rsse - cck_rsse_eco {
+    set target_aspect 1.6
+    set target_utilization 0.56
+    set largest_side {}
+    set largest_area {}
+    set pair_places {lane0 {lane band} lane1 {lane band} decision {middle band}}
+    set spare_group_range {}
+  }
+  cck_rsse_compact {
+    set target_aspect 1.0
+    set target_utilization 0.62
+    set largest_side 2134.1
+    set largest_area 4554553.0
+    set pair_places {lane0 {below middle} lane1 {above middle} decision {core bottom}}
+    set spare_group_range {80 100}
+  }
+  default {
+    puts "FAIL configuration: no targets for $configuration"
+    exit 1
+  }
+}
+set column_offset 160.0
+set channel_target 64.0
+set middle_band_target 600.0
+set halo_target 40.0
+
+# spare groups: each member with its cell, the flops' pins with the tie they need
+set spare_members {
+  flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1 nand0 sg13g2_nand2_* nand1 sg13g2_nand2_* nor0 sg13g2_nor2_* nor1 sg13g2_nor2_*
+  inv0 sg13g2_inv_* inv1 sg13g2_inv_* buf sg13g2_buf_* mux sg13g2_mux2_* xor sg13g2_xor2_* a21oi sg13g2_a21oi_* o21ai sg13g2_o21ai_*
+}
+set spare_ties {lo sg13g2_tielo hi sg13g2_tiehi}
+set spare_flop_pins {CLK lo D lo SCD lo SCE lo RESET_B hi}
+set spare_tie_loads 8
+set spare_area_share 0.01
+set spare_reach 150.0
+
 # settings against the specification's targets
-result settings:utilization [expr {$core_utilization == 0.56}] "core_utilization $core_utilization"
-result settings:aspect [expr {$die_aspect == 1.6}] "die_aspect $die_aspect"
+result settings:utilization [expr {$core_utilization == $target_utilization}] "core_utilization $core_utilization"
+result settings:aspect [expr {$die_aspect == $target_aspect}] "die_aspect $die_aspect"
 set top_signal [[$tech findLayer $max_signal_layer] getRoutingLevel]
 result settings:routing_layers [expr {$top_signal <= [[$tech findLayer Metal5] getRoutingLevel] && [[$tech findLayer $min_signal_layer] getRoutingLevel] >= 1}] \
   "signals on $min_signal_layer to $max_signal_layer"
-result settings:halo [expr {$macro_halo >= 40.0 && $pin_keepout > 0}] "halo $macro_halo um, pin edge $pin_keepout um"
+result settings:halo [expr {$macro_halo >= $halo_target && $pin_keepout > 0}] "halo $macro_halo um, pin edge $pin_keepout um"
+if {$largest_side ne ""} {
+  lassign $core_size core_width core_height
+  set width [expr {$core_width + 2 * $core_margin}]
+  set height [expr {$core_height + 2 * $core_margin}]
+  result settings:outline [expr {$width <= $largest_side && $height <= $largest_side && $width * $height <= $largest_area}] \
+    [format "core_size %s with a %.1f um margin gives a die of %.2f x %.2f um, at most %.1f um a side and %.0f um2" \
+      $core_size $core_margin $width $height $largest_side $largest_area]
+}
 
 # outline and utilization
 set die [box_um [$block getDieArea]]
@@ -57,12 +106,21 @@ set core [box_um [$block getCoreArea]]
 lassign $die die_x1 die_y1 die_x2 die_y2
 lassign $core core_x1 core_y1 core_x2 core_y2
 set aspect [expr {($die_x2 - $die_x1) / ($die_y2 - $die_y1)}]
-result outline:aspect [expr {abs($aspect - $die_aspect) <= 0.01 * $die_aspect}] [format "die %.2f x %.2f um, %.3f:1" [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] $aspect]
+result outline:aspect [expr {abs($aspect - $target_aspect) <= 0.01 * $target_aspect}] [format "die %.2f x %.2f um, %.3f:1" [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] $aspect]
+if {$largest_side ne ""} {
+  set width [expr {$die_x2 - $die_x1}]
+  set height [expr {$die_y2 - $die_y1}]
+  result outline:width [expr {$width <= $largest_side}] [format "die width %.2f um, at most %.1f um" $width $largest_side]
+  result outline:height [expr {$height <= $largest_side}] [format "die height %.2f um, at most %.1f um" $height $largest_side]
+  result outline:area [expr {$width * $height <= $largest_area}] [format "die area %.0f um2, at most %.0f um2" [expr {$width * $height}] $largest_area]
+}
 
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set macros {}
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -73,14 +131,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    lappend spares $inst
+  }
   if {![$inst isPlaced]} { result placement:[$inst getName] 0 "not placed" }
 }
 set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-result outline:utilization [expr {abs($utilization - $core_utilization) <= 0.02}] \
-  [format "cells %.0f um2 and macros %.0f um2 over core %.0f um2: %.1f%%, target %.0f%% within 2 points" $cell_area $macro_area $core_area [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+set spare_text [expr {[llength $spares] ? [format " (spares %.0f um2)" $spare_area] : ""}]
+result outline:utilization [expr {abs($utilization - $target_utilization) <= 0.02}] \
+  [format "cells %.0f um2%s and macros %.0f um2 over core %.0f um2: %.1f%%, target %.0f%% within 2 points" $cell_area $spare_text $macro_area $core_area [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 
-# macros: one west column of facing pairs, unrotated, lower macro mirrored
+# macros: facing pairs on the west column's edge, unrotated, lower macro mirrored
 set tail_pairs [dict create]
 set decision_pair [dict create]
 foreach inst $macros {
@@ -98,11 +161,12 @@ set lanes [lsort -integer [dict keys $tail_pairs]]
 result macro:count [expr {[llength $macros] == 2 * [llength $lanes] + 2 && [dict size $decision_pair] == 2}] \
   "[llength $macros] macros, [llength $lanes] tail pairs and [dict size $decision_pair] decision macros"
 
-set column_x [expr {$core_x1 + $west_column}]
-set middle_bottom [expr {$core_y1 + ($core_y2 - $core_y1 - $middle_band) / 2}]
-set middle_top [expr {$middle_bottom + $middle_band}]
+set column_x [expr {$core_x1 + $column_offset}]
+set middle_bottom [expr {$core_y1 + ($core_y2 - $core_y1 - $middle_band_target) / 2}]
+set middle_top [expr {$middle_bottom + $middle_band_target}]
+set row_height [um [[[lindex [$block getRows] 0] getBBox] dy]]
 proc check_pair {label pair} {
-  global column_x pair_channel
+  global column_x channel_target
   if {![dict exists $pair low] || ![dict exists $pair high]} {
     result macro:$label 0 "pair incomplete"
     return {}
@@ -114,24 +178,73 @@ proc check_pair {label pair} {
   set orients "[$low getOrient] [$high getOrient]"
   result macro:$label:orientation [expr {$orients eq "MX R0"}] "low and high are $orients, wanted MX R0 so that both face the channel"
   set gap [expr {[lindex $high_box 1] - [lindex $low_box 3]}]
-  result macro:$label:channel [expr {abs($gap - $pair_channel) <= 2.0}] [format "channel %.2f um" $gap]
+  result macro:$label:channel [expr {abs($gap - $channel_target) <= 2.0}] [format "channel %.2f um" $gap]
   set xs [list [lindex $low_box 0] [lindex $high_box 0]]
   result macro:$label:column [expr {abs([lindex $xs 0] - $column_x) <= 1.0 && abs([lindex $xs 1] - $column_x) <= 1.0}] "west edges at $xs um"
   list [lindex $low_box 1] [lindex $high_box 3]
 }
+
+# a pair's level against its place in the plan; pairs in lane bands are counted below and above
+proc check_level {label span} {
+  global pair_places middle_bottom middle_top halo_target core_y1 core_y2 die_y1 die_y2 middle_band_target row_height below above
+  lassign $span bottom top
+  # pairs beside the middle band stand against the band centred on the die, whose core the rows fill only
+  # to within a row
+  set band_bottom [expr {($die_y1 + $die_y2 - $middle_band_target) / 2}]
+  set band_top [expr {$band_bottom + $middle_band_target}]
+  set place [dict get $pair_places $label]
+  switch $place {
+    "lane band" {
+      if {$top <= $middle_bottom} { incr below } elseif {$bottom >= $middle_top} { incr above }
+    }
+    "middle band" {
+      result macro:${label}_band [expr {$bottom >= $middle_bottom && $top <= $middle_top}] \
+        [format "$label pair from %.1f to %.1f um, middle band %.1f to %.1f um" $bottom $top $middle_bottom $middle_top]
+    }
+    "below middle" {
+      set wanted [expr {$band_bottom - $halo_target}]
+      result macro:$label:level [expr {abs($top - $wanted) <= $row_height}] \
+        [format "top edge at %.2f um, wanted %.2f um (middle band's bottom less the halo) within a row of %.2f um" $top $wanted $row_height]
+    }
+    "above middle" {
+      set wanted [expr {$band_top + $halo_target}]
+      result macro:$label:level [expr {abs($bottom - $wanted) <= $row_height}] \
+        [format "bottom edge at %.2f um, wanted %.2f um (middle band's top plus the halo) within a row of %.2f um" $bottom $wanted $row_height]
+    }
+    "core bottom" {
+      result macro:$label:level [expr {$bottom >= $core_y1 && $bottom - $core_y1 <= $row_height}] \
+        [format "bottom edge at %.2f um, wanted the core's bottom at %.2f um within a row of %.2f um" $bottom $core_y1 $row_height]
+    }
+    "core top" {
+      result macro:$label:level [expr {$top <= $core_y2 && $core_y2 - $top <= $row_height}] \
+        [format "top edge at %.2f um, wanted the core's top at %.2f um within a row of %.2f um" $top $core_y2 $row_height]
+    }
+  }
+}
+
+proc check_placed {label pair} {
+  global pair_places
+  set span [check_pair $label $pair]
+  if {![dict exists $pair_places $label]} {
+    result macro:$label:level 0 "no place for this pair in the plan"
+  } elseif {$span ne ""} {
+    check_level $label $span
+  }
+}
+
 set below 0
 set above 0
 foreach lane $lanes {
-  set span [check_pair lane$lane [dict get $tail_pairs $lane]]
-  if {$span eq ""} continue
-  if {[lindex $span 1] <= $middle_bottom} { incr below } elseif {[lindex $span 0] >= $middle_top} { incr above }
+  check_placed lane$lane [dict get $tail_pairs $lane]
 }
-result macro:lane_bands [expr {$below == [llength $lanes] / 2 && $above == [llength $lanes] - [llength $lanes] / 2}] \
-  "$below tail pairs below and $above above the middle band"
-set span [check_pair decision $decision_pair]
-if {$span ne ""} {
-  result macro:decision_band [expr {[lindex $span 0] >= $middle_bottom && [lindex $span 1] <= $middle_top}] \
-    [format "decision pair from %.1f to %.1f um, middle band %.1f to %.1f um" {*}$span $middle_bottom $middle_top]
+set banded [dict size [dict filter $pair_places value "lane band"]]
+if {$banded} {
+  result macro:lane_bands [expr {$below == $banded / 2 && $above == $banded - $banded / 2}] \
+    "$below tail pairs below and $above above the middle band"
+}
+check_placed decision $decision_pair
+foreach label [dict keys $pair_places] {
+  if {[regexp {^lane([0-9]+)$} $label -> lane] && $lane ni $lanes} { result macro:$label 0 "pair missing" }
 }
 
 # keep-outs: a blockage over each macro and its halo, routing blocked over it, no cell inside
@@ -302,14 +415,20 @@ proc driver_port {net} {
   return ""
 }
 
+# spares are left out here and held to their own rule below
 set flops {}
+set spare_flops 0
 set unreplaced 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    if {$master in $scan_cells} { incr spare_flops }
+    continue
+  }
   if {$master in $scan_cells} { lappend flops $inst }
   if {$master in $plain_cells} { incr unreplaced }
 }
-result scan:replaced [expr {$unreplaced == 0}] "[llength $flops] scan flops, $unreplaced flops without scan"
+result scan:replaced [expr {$unreplaced == 0}] "[llength $flops] scan flops, $unreplaced flops without scan, $spare_flops spare flops counted apart"
 set enabled 0
 foreach inst $flops {
   if {[driver_port [[$inst findITerm SCE] getNet]] eq "scan_en"} { incr enabled }
@@ -326,6 +445,7 @@ foreach inst $cells {
 result scan:clock_gates [expr {$opened == $gates}] "$opened of $gates clock gates opened by scan_en"
 
 set on_chain [dict create]
+set spares_on_chain [dict create]
 for {set chain 0} {$chain <= $ring_chain} {incr chain} {
   set clock [expr {$chain == $ring_chain ? "clk_ring" : "clk"}]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -335,10 +455,20 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
   set inverted 0
   set last ""
   set end ""
+  set spares_reached 0
   while {$net ne "NULL" && $length <= [llength $flops]} {
-    set loads [loads_through_buffers $net]
-    set scan_loads [lmap {pin load inversions} $loads {expr {$pin eq "SCD" ? [list $load $inversions] : [continue]}}]
-    set ports [lmap {pin load inversions} $loads {expr {$pin eq "scan_out\[$chain\]" ? [list $load $inversions] : [continue]}}]
+    set scan_loads {}
+    set ports {}
+    foreach {pin load inversions} [loads_through_buffers $net] {
+      if {$pin eq "scan_out\[$chain\]"} {
+        lappend ports [list $load $inversions]
+      } elseif {$pin eq "SCD" && [string match spare_* [[$load getInst] getName]]} {
+        dict set spares_on_chain [[$load getInst] getName] $chain
+        incr spares_reached
+      } elseif {$pin eq "SCD"} {
+        lappend scan_loads [list $load $inversions]
+      }
+    }
     if {[llength $ports]} {
       set end [lindex $ports 0 0]
       incr inverted [expr {[lindex $ports 0 1] % 2}]
@@ -354,10 +484,185 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     incr length
     set net [[$inst findITerm Q] getNet]
   }
-  set ok [expr {$end ne "" && $length > 0 && $wrong_clock == 0 && ![string match $chain_end_excluded [$last getName]]}]
-  result scan:chain$chain $ok "$length flops on $clock, [expr {$end eq {} ? {no path to scan_out} : {ends at scan_out}}], $wrong_clock on another clock, $inverted inverting links, last [expr {$last eq {} ? {none} : [$last getName]}]"
+  set ok [expr {$end ne "" && $length > 0 && $wrong_clock == 0 && $spares_reached == 0 && ![string match $chain_end_excluded [$last getName]]}]
+  set spare_text [expr {$spares_reached ? ", $spares_reached spare flops reached" : ""}]
+  result scan:chain$chain $ok "$length flops on $clock, [expr {$end eq {} ? {no path to scan_out} : {ends at scan_out}}], $wrong_clock on another clock, $inverted inverting links$spare_text, last [expr {$last eq {} ? {none} : [$last getName]}]"
 }
 result scan:coverage [expr {[dict size $on_chain] == [llength $flops]}] "[dict size $on_chain] of [llength $flops] scan flops on a chain"
+
+# spare groups: named spare_<column>_<row>_<member>, every input on a tie of the group, every output open
+proc spare_fault {rule text} {
+  global spare_faults
+  dict lappend spare_faults $rule $text
+}
+
+proc spare_result {rule detail} {
+  global spare_faults
+  set faults [expr {[dict exists $spare_faults $rule] ? [dict get $spare_faults $rule] : {}}]
+  if {[llength $faults]} { append detail ", [llength $faults] [expr {[llength $faults] == 1 ? {fault} : {faults}}]" }
+  result spares:$rule [expr {[llength $faults] == 0}] $detail
+  foreach text [lrange $faults 0 9] {
+    puts "  $text"
+  }
+  if {[llength $faults] > 10} { puts "  and [expr {[llength $faults] - 10}] more" }
+}
+
+proc output_open {iterm} {
+  set net [$iterm getNet]
+  expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}
+}
+
+if {![llength $spare_group_range]} {
+  result spares:none [expr {[llength $spares] == 0 && [llength $spare_cells] == 0}] \
+    "$configuration has no spare cells: [llength $spares] spare_* cells placed, spare_cells setting [expr {[llength $spare_cells] ? {not empty} : {empty}}]"
+} else {
+  set spare_faults [dict create]
+  set groups [dict create]
+  foreach inst $spares {
+    if {[regexp {^spare_([0-9]+)_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> column row member]} {
+      dict set groups ${column}_$row $member $inst
+    } else {
+      spare_fault complete "[$inst getName] is not named spare_<column>_<row>_<member>"
+    }
+  }
+
+  set inputs 0
+  set outputs 0
+  set tie_nets 0
+  set flop_count 0
+  set boxes {}
+  dict for {group members} $groups {
+    # the group's tie nets and their polarity
+    set ties [dict create]
+    set polarities {}
+    dict for {member inst} $members {
+      if {![regexp {^tie(lo|hi)[0-9]+$} $member -> polarity]} continue
+      if {[[$inst getMaster] getName] ne [dict get $spare_ties $polarity]} {
+        spare_fault complete "spare_${group}_$member is a [[$inst getMaster] getName], wanted [dict get $spare_ties $polarity]"
+      }
+      lappend polarities $polarity
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set ties [[$iterm getNet] getName] [list $polarity $iterm] }
+      }
+    }
+
+    # members of the group, each once with its cell
+    foreach {member pattern} $spare_members {
+      if {![dict exists $members $member]} {
+        spare_fault complete "group $group has no $member"
+      } elseif {![string match $pattern [[[dict get $members $member] getMaster] getName]]} {
+        spare_fault complete "spare_${group}_$member is a [[[dict get $members $member] getMaster] getName], wanted $pattern"
+      }
+    }
+    foreach polarity {lo hi} {
+      if {$polarity ni $polarities} { spare_fault complete "group $group has no tie$polarity cell" }
+    }
+    foreach member [dict keys $members] {
+      if {![dict exists $spare_members $member] && ![regexp {^tie(lo|hi)[0-9]+$} $member]} {
+        spare_fault complete "spare_${group}_$member is no member of a spare group"
+      }
+    }
+
+    # every input on a tie net of the group, the flops' pins on the tie they need, every output open
+    dict for {member inst} $members {
+      if {[regexp {^tie(lo|hi)[0-9]+$} $member]} continue
+      set flop [string match flop* $member]
+      incr flop_count $flop
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin [$mterm getName]
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          incr outputs
+          if {![output_open $iterm]} { spare_fault outputs "[$inst getName] $pin drives $net_name" }
+          continue
+        }
+        incr inputs
+        set tie [expr {$net ne "NULL" && [dict exists $ties [$net getName]] ? [lindex [dict get $ties [$net getName]] 0] : ""}]
+        if {$tie eq ""} { spare_fault inputs "[$inst getName] $pin on $net_name, no tie of group $group" }
+        if {$flop && [dict exists $spare_flop_pins $pin] && $tie ne [dict get $spare_flop_pins $pin]} {
+          spare_fault flops "[$inst getName] $pin on $net_name, wanted the group's tie[dict get $spare_flop_pins $pin]"
+        }
+      }
+    }
+
+    # each tie net within its fanout, its loads in the group alone
+    dict for {name tie} $ties {
+      lassign $tie polarity driver
+      set net [$driver getNet]
+      incr tie_nets
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set strangers [lmap iterm $loads {expr {[string match spare_${group}_* [[$iterm getInst] getName]] ? [continue] : [[$iterm getInst] getName]}}]
+      if {[llength $loads] > $spare_tie_loads || [llength $strangers] || [llength [$net getBTerms]]} {
+        set text "$name: [llength $loads] loads (at most $spare_tie_loads), [llength $strangers] outside the group, [llength [$net getBTerms]] ports"
+        if {[llength $strangers]} { append text ", such as [join [lrange $strangers 0 2] {, }]" }
+        spare_fault ties $text
+      }
+    }
+
+    # the group's bounding box
+    set x1 1e18
+    set y1 1e18
+    set x2 -1e18
+    set y2 -1e18
+    dict for {member inst} $members {
+      lassign [box_um [$inst getBBox]] bx1 by1 bx2 by2
+      set x1 [expr {min($x1, $bx1)}]
+      set y1 [expr {min($y1, $by1)}]
+      set x2 [expr {max($x2, $bx2)}]
+      set y2 [expr {max($y2, $by2)}]
+    }
+    lappend boxes [list $x1 $y1 $x2 $y2]
+  }
+  dict for {name chain} $spares_on_chain {
+    spare_fault chains "$name reached by the walk of chain $chain"
+  }
+
+  # largest distance from the standard-cell area to a group, every 10 um on every third row
+  set hard {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { lappend hard [box_um [$blockage getBBox]] }
+  }
+  set worst [list 0.0 0.0 0.0]
+  set index 0
+  foreach row [$block getRows] {
+    if {[incr index] % 3} continue
+    lassign [box_um [$row getBBox]] row_x1 row_y1 row_x2 row_y2
+    set y [expr {($row_y1 + $row_y2) / 2}]
+    for {set x $row_x1} {$x <= $row_x2} {set x [expr {$x + 10.0}]} {
+      set blocked 0
+      foreach box $hard {
+        lassign $box hx1 hy1 hx2 hy2
+        if {$x >= $hx1 && $x <= $hx2 && $y >= $hy1 && $y <= $hy2} { set blocked 1; break }
+      }
+      if {$blocked} continue
+      set nearest 1e18
+      foreach box $boxes {
+        lassign $box gx1 gy1 gx2 gy2
+        set distance [expr {hypot(max($gx1 - $x, 0, $x - $gx2), max($gy1 - $y, 0, $y - $gy2))}]
+        if {$distance < $nearest} { set nearest $distance }
+      }
+      if {$nearest > [lindex $worst 0]} { set worst [list $nearest $x $y] }
+    }
+  }
+
+  lassign $spare_group_range fewest most
+  set share [expr {$spare_area / $cell_area}]
+  result spares:groups [expr {[dict size $groups] >= $fewest && [dict size $groups] <= $most}] \
+    "[dict size $groups] groups ($fewest to $most), [llength $spares] cells, $flop_count flops, $tie_nets tie nets"
+  spare_result complete "[dict size $groups] groups, each with its [dict size $spare_members] cells and tie cells of both kinds"
+  result spares:area [expr {$share < $spare_area_share}] \
+    [format "%.0f um2 of spares, %.2f%% of %.0f um2 of standard cells (under %.0f%%)" $spare_area [expr {100 * $share}] $cell_area [expr {100 * $spare_area_share}]]
+  spare_result flops "$flop_count spare flops with CLK, D, SCD and SCE on a tie-low and RESET_B on a tie-high of their own group"
+  spare_result inputs "$inputs inputs of spare cells on a tie net of their own group"
+  spare_result outputs "$outputs outputs of spare cells open"
+  spare_result ties "$tie_nets tie nets with at most $spare_tie_loads loads each, all in their own group"
+  spare_result chains "[dict size $spares_on_chain] spare flops reached by a scan chain walk"
+  result spares:distance [expr {[lindex $worst 0] <= $spare_reach}] \
+    [format "largest distance from the standard-cell area to a group %.1f um at (%.1f, %.1f) um, at most %.0f um" {*}$worst $spare_reach]
+}
 
 if {$failures} {
   puts "floorplan check: $failures failed"

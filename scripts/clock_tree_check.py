@@ -1,10 +1,13 @@
 import re
 import sys
 
-tree_path, power_path, pending_path = sys.argv[1:4]
+if len(sys.argv) != 5:
+    print("usage: clock_tree_check.py CONFIGURATION TREE_REPORT POWER_REPORT PENDING", file=sys.stderr)
+    sys.exit(2)
+configuration, tree_path, power_path, pending_path = sys.argv[1:5]
 
-# targets of release 1.1, each with the key that lists a miss
-LIMITS = (
+# targets by configuration, each with the key that lists a miss
+RELEASE_1_1 = (
     ("clock_tree_buffers", "buffers and inverters", 3000),
     ("clock_tree_levels", "levels from the clock pin to any register", 16),
     ("clock_tree_mean", "mean register insertion (ns)", 2.2),
@@ -12,6 +15,15 @@ LIMITS = (
     ("clock_power_full", "full", 9.0),
     ("clock_power_idle", "idle", 0.9),
 )
+TARGETS = {
+    "cck_rsse": RELEASE_1_1,
+    "cck_rsse_eco": RELEASE_1_1,
+    "cck_rsse_compact": RELEASE_1_1,
+}
+
+if configuration not in TARGETS:
+    print(f"FAIL {configuration}: no clock tree targets for this configuration")
+    sys.exit(1)
 
 figures = {}
 with open(tree_path) as report:
@@ -35,7 +47,8 @@ with open(pending_path) as pending:
             listed.add(fields[0])
 
 failed = False
-for key, figure, limit in LIMITS:
+for key, figure, limit in TARGETS[configuration]:
+    key = f"{configuration}.{key}"
     if figure not in figures:
         print(f"FAIL {key}: no '{figure}' in the reports")
         failed = True

@@ -4,6 +4,7 @@ from collections import Counter
 
 GATE_CELL = "sg13g2_slgcp_1"
 GATE_OUTPUT = "GCLK"
+SPARE_PREFIX = "spare_"
 
 GROUP = re.compile(r"^\s*(\w+)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{")
 ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;")
@@ -16,7 +17,7 @@ def fail(message):
     sys.exit(1)
 
 
-# cell classes from the Liberty file: flops with their clock pin, and buffers and inverters
+# cell classes from the Liberty file: flops with their clock pin, buffers and inverters, and tie-low cells
 def read_liberty(path):
     cells = {}
     cell = None
@@ -59,6 +60,8 @@ def read_liberty(path):
             function = re.sub(r"[\s()]", "", cell["pins"][outputs[0]].get("function", ""))
             if function in (inputs[0], f"!{inputs[0]}"):
                 classes[name] = ("buffer", inputs[0])
+        elif not inputs and len(outputs) == 1 and cell["pins"][outputs[0]].get("function", "").strip() == "0":
+            classes[name] = ("tie_low", outputs[0])
     if not any(kind == "flop" for kind, _ in classes.values()):
         fail(f"no flops found in {path}")
     return classes
@@ -70,7 +73,8 @@ def net_name(text):
 
 
 # Each flop's clock is traced back through buffers and inverters. It is gated when the trace ends at a
-# clock gate's output, and ungated when it ends at a port or at any other cell.
+# clock gate's output, and ungated when it ends at a port or at any other cell. Spare flops, found by
+# name, are counted apart, and each one's clock must end at a tie-low cell.
 def main(liberty_path, netlist_path, top):
     classes = read_liberty(liberty_path)
     text = open(netlist_path).read()
@@ -83,6 +87,7 @@ def main(liberty_path, netlist_path, top):
 
     drivers = {}
     flops = []
+    spares = []
     gates = 0
     for cell, name, connections in INSTANCE.findall(body):
         if cell in ("module", "input", "output", "wire", "inout"):
@@ -92,13 +97,19 @@ def main(liberty_path, netlist_path, top):
         if kind[0] == "flop":
             if kind[1] not in pins:
                 fail(f"flop {name} has no clock connection")
-            flops.append((net_name(name), pins[kind[1]]))
+            if net_name(name).startswith(SPARE_PREFIX):
+                spares.append((net_name(name), pins[kind[1]]))
+            else:
+                flops.append((net_name(name), pins[kind[1]]))
         elif kind[0] == "buffer":
             output = next(pin for pin in pins if pin != kind[1])
             drivers[pins[output]] = ("buffer", pins[kind[1]])
         elif cell == GATE_CELL:
             gates += 1
             drivers[pins[GATE_OUTPUT]] = ("gate", None)
+        elif kind[0] == "tie_low":
+            if kind[1] in pins:
+                drivers[pins[kind[1]]] = ("tie_low", cell)
         elif kind[0] == "logic":
             for pin in kind[1]:
                 if pin in pins:
@@ -110,25 +121,35 @@ def main(liberty_path, netlist_path, top):
     for declaration in re.findall(r"^\s*input\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", body, re.MULTILINE):
         inputs.add(declaration)
 
-    gated = 0
-    ungated = Counter()
-    for name, net in flops:
+    def clock_origin(net):
         seen = set()
         kind, source = drivers.get(net, ("undriven", net))
         while kind == "buffer" and net not in seen:
             seen.add(net)
             net = source
             kind, source = drivers.get(net, ("undriven", net))
+        if kind == "undriven" and net in inputs:
+            return kind, f"port {net}"
+        if kind == "undriven":
+            return kind, f"undriven net {net}"
+        return kind, f"cell {source}"
+
+    untied = []
+    for name, net in spares:
+        kind, origin = clock_origin(net)
+        if kind != "tie_low":
+            untied.append(f"{name} from {origin}")
+    if untied:
+        fail(f"{len(untied)} spare flops have a clock that no tie-low cell drives: {', '.join(untied[:5])}")
+
+    gated = 0
+    ungated = Counter()
+    for name, net in flops:
+        kind, origin = clock_origin(net)
         if kind == "gate":
             gated += 1
-            continue
-        if kind == "undriven" and net in inputs:
-            origin = f"port {net}"
-        elif kind == "undriven":
-            origin = f"undriven net {net}"
         else:
-            origin = f"cell {source}"
-        ungated[f"{name.split('.')[0]} from {origin}"] += 1
+            ungated[f"{name.split('.')[0]} from {origin}"] += 1
 
     print("clock gating")
     print(f"gate cell {GATE_CELL} instances {gates}")
@@ -136,6 +157,7 @@ def main(liberty_path, netlist_path, top):
     print(f"gated {gated}")
     for group, count in sorted(ungated.items(), key=lambda item: -item[1]):
         print(f"ungated {count} {group}")
+    print(f"spare flops {len(spares)}")
 
 
 if __name__ == "__main__":

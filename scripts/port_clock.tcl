@@ -47,11 +47,11 @@ set port_pins [lsort -unique [lmap pin $port_pins {
   get_full_name $pin
 }]]
 
-# every register of the tree, macros and clock gates left out
+# every register of the tree, macros, clock gates and spare flops left out
 set register_pins {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro]} continue
+  if {[get_property $cell is_macro] || [string match spare_* [get_full_name $cell]]} continue
   lappend register_pins $pin
 }
 

@@ -24,7 +24,7 @@ ORIGIN = re.compile(r"^(\w+)\s+(\d+)$")
 TABLE_TEXT = re.compile(rf"^(Group\s+Internal\s+Switching\s+Leakage\s+Total|Power\s+Power\s+Power\s+Power \(Watts\)|-+|(?:{NUMBER}%\s*)+"
                         r"|Annotated \d+ pin activities\.)$")
 GATE = re.compile(r"^gate cell (\w+) instances (\d+)$")
-COUNT = re.compile(r"^(flops|gated) (\d+)$")
+COUNT = re.compile(r"^(flops|gated|spare flops) (\d+)$")
 UNGATED = re.compile(r"^ungated (\d+) (.+)$")
 
 
@@ -118,8 +118,8 @@ def read_gating(lines):
             ungated.append((int(group.group(1)), group.group(2)))
         else:
             raise Failed(f"line {number} of clock gating can't be parsed: {text}")
-    if "flops" not in figures or "gated" not in figures or "gate" not in figures:
-        raise Failed("clock gating lacks the flop, gated or gate cell count")
+    if any(name not in figures for name in ("flops", "gated", "spare flops", "gate")):
+        raise Failed("clock gating lacks the flop, gated, spare flop or gate cell count")
     if figures["flops"] <= 0 or figures["gated"] + sum(count for count, _ in ungated) != figures["flops"]:
         raise Failed("clock gating: gated and ungated flops do not add up to the flops")
     figures["ungated"] = ungated
@@ -162,6 +162,7 @@ def judge(raw_path, period_ns):
     lines += ["", f"{gating['gated']} of {gating['flops']} flops are clocked through a {cell} gate ({gates} gates)."]
     for count, group in gating["ungated"]:
         lines.append(f"  ungated {count:5} {group}")
+    lines.append(f"{gating['spare flops']} spare flops, whose clocks are tied low, are not counted.")
     lines += ["", f"power: {'FAIL ' + ', '.join(failures) if failures else 'PASS'}"]
     return lines, not failures
 
