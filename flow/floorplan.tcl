@@ -201,7 +201,13 @@ set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$middle_bo
 set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$middle_bottom-$middle_top
 set north_span [list [expr {$die_width * 0.4}] [expr {$die_width * 0.6}]]
 set_io_pin_constraint -pin_names [port_names $north_pins] -region top:[join $north_span -]
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:*
+# south pins east of a macro that stands on the south edge, as the west column's pairs do
+set south_start 0.0
+foreach span [south_edge_blocked] {
+  set south_start [expr {max($south_start, [lindex $span 1])}]
+}
+set south_region [expr {$south_start > 0 ? [format "%.2f-%.2f" $south_start $die_width] : "*"}]
+set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$south_region
 
 # The clock enters at the middle of the south edge, beside the other clock and the resets.
 set south_middle [expr {$die_width / 2}]

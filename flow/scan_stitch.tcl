@@ -140,9 +140,13 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   if {[$box yMin] == [[$block getDieArea] yMin]} { lappend taken [expr {[$box xMin] / double($dbu)}] }
 }
+set blocked [south_edge_blocked]
 proc free_x {x} {
-  global taken
+  global taken blocked
   set x [expr {round($x / 0.48) * 0.48}]
+  foreach span $blocked {
+    if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set x [expr {ceil([lindex $span 1] / 0.48) * 0.48}] }
+  }
   while {[lsearch -exact [lmap other $taken {expr {abs($other - $x) < 2.0}}] 1] >= 0} {
     set x [expr {$x + 2.4}]
   }

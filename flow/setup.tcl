@@ -27,6 +27,23 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_thread_count $::env(THREADS)
 
+# spans of the south edge in front of a macro that stands on the core's bottom, with its halo: a pin
+# there would need a wire round the macro to reach its buffer
+proc south_edge_blocked {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_bottom [[$block getCoreArea] yMin]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] - $macro_halo * $dbu > $core_bottom} continue
+    lappend spans [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box xMax] / double($dbu) + $macro_halo}]]
+  }
+  return $spans
+}
+
 proc save_stage {name} {
   write_db $::env(BUILD)/$name.odb
   write_def $::env(BUILD)/$name.def

@@ -141,38 +141,83 @@ proc add_group {column row px py} {
   }
 }
 
-# largest distance from the standard-cell area to a group, sampled every 10 um on every third row
-proc coverage {} {
-  global block groups group_width dbu
-  set row_height [[[lindex [$block getRows] 0] getBBox] dy]
-  set boxes [lmap {column row x y} $groups {list $x $y [expr {$x + $group_width}] [expr {$y + $row_height}]}]
-  set hard {}
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} { lappend hard [$blockage getBBox] }
-  }
-  set step [expr {10 * $dbu}]
-  set worst [list 0 0 0]
-  set index 0
-  foreach row [$block getRows] {
-    if {[incr index] % 3} continue
+# Stretches of the standard-cell area further than a reach from every group, along the bottom, the middle
+# and the top of every row, outside hard blockages: {length x1 x2 y} in um. A group reaches along a line
+# as far as its box grown by the reach cuts it.
+proc far_stretches {reach boxes hard} {
+  set stretches {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    set y [$box yCenter]
-    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
-      set blocked 0
-      foreach blockage $hard {
-        if {$x >= [$blockage xMin] && $x <= [$blockage xMax] && $y >= [$blockage yMin] && $y <= [$blockage yMax]} { set blocked 1; break }
+    set rx1 [expr {[$box xMin] / double($dbu)}]
+    set ry1 [expr {[$box yMin] / double($dbu)}]
+    set rx2 [expr {[$box xMax] / double($dbu)}]
+    set ry2 [expr {[$box yMax] / double($dbu)}]
+    set free [list [list $rx1 $rx2]]
+    foreach blockage $hard {
+      lassign $blockage hx1 hy1 hx2 hy2
+      if {$hy1 >= $ry2 || $hy2 <= $ry1} continue
+      set next {}
+      foreach stretch $free {
+        lassign $stretch a b
+        if {$hx2 <= $a || $hx1 >= $b} {
+          lappend next $stretch
+          continue
+        }
+        if {$hx1 > $a} { lappend next [list $a $hx1] }
+        if {$hx2 < $b} { lappend next [list $hx2 $b] }
       }
-      if {$blocked} continue
-      set nearest 1e18
+      set free $next
+    }
+    foreach y [list $ry1 [expr {($ry1 + $ry2) / 2}] $ry2] {
+      set covered {}
       foreach group $boxes {
-        lassign $group x1 y1 x2 y2
-        set distance [expr {hypot(max($x1 - $x, 0, $x - $x2), max($y1 - $y, 0, $y - $y2))}]
-        if {$distance < $nearest} { set nearest $distance }
+        lassign $group gx1 gy1 gx2 gy2
+        set dy [expr {max($gy1 - $y, 0, $y - $gy2)}]
+        if {$dy > $reach} continue
+        set half [expr {sqrt($reach * $reach - $dy * $dy)}]
+        lappend covered [list [expr {$gx1 - $half}] [expr {$gx2 + $half}]]
       }
-      if {$nearest > [lindex $worst 0]} { set worst [list $nearest $x $y] }
+      set covered [lsort -real -index 0 $covered]
+      foreach stretch $free {
+        lassign $stretch a b
+        set x $a
+        foreach interval $covered {
+          lassign $interval c d
+          if {$c >= $b} break
+          if {$c > $x + 1e-6} { lappend stretches [list [expr {$c - $x}] $x $c $y] }
+          set x [expr {max($x, $d)}]
+          if {$x >= $b} break
+        }
+        if {$x < $b - 1e-6} { lappend stretches [list [expr {$b - $x}] $x $b $y] }
+      }
     }
   }
-  return $worst
+  return $stretches
+}
+
+# the largest distance from the standard-cell area to a group, to 0.05 um, and a point that lies so far
+proc largest_distance {boxes hard} {
+  set low 0.0
+  set high 500.0
+  set far [far_stretches $high $boxes $hard]
+  if {[llength $far]} {
+    lassign [lindex $far 0] length x1 x2 y
+    return [list inf [list [expr {($x1 + $x2) / 2}] $y]]
+  }
+  set where {}
+  while {$high - $low > 0.05} {
+    set middle [expr {($low + $high) / 2}]
+    set far [far_stretches $middle $boxes $hard]
+    if {[llength $far]} {
+      set low $middle
+      lassign [lindex [lsort -real -decreasing -index 0 $far] 0] length x1 x2 y
+      set where [list [expr {($x1 + $x2) / 2}] $y]
+    } else {
+      set high $middle
+    }
+  }
+  list $high $where
 }
 
 set groups {}
@@ -182,18 +227,35 @@ foreach {column row px py} $points {
 set lattice [expr {[llength $groups] / 4}]
 
 # A group pushed off a macro can leave a gap, such as in the middle of a pair's channel. A group of the
-# nearest grid row then goes to the point furthest from any group, until every point is near enough.
+# nearest grid row then goes to the middle of the longest stretch out of reach, until none is left.
+proc group_boxes {} {
+  global groups group_width dbu block
+  set height [[[lindex [$block getRows] 0] getBBox] dy]
+  lmap {column row x y} $groups {
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {($x + $group_width) / double($dbu)}] [expr {($y + $height) / double($dbu)}]
+  }
+}
+set hard {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend hard [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
 for {set added 0} {1} {incr added} {
-  lassign [coverage] worst px py
-  if {$worst <= $spare_distance * $dbu} break
-  if {$added == 10} { error "spares: standard-cell area [format %.1f [expr {$worst / double($dbu)}]] um from a group" }
+  set far [far_stretches $spare_distance [group_boxes] $hard]
+  if {![llength $far]} break
+  if {$added == 10} { error "spares: [llength $far] stretches of the standard-cell area out of reach of a group" }
+  lassign [lindex [lsort -real -decreasing -index 0 $far] 0] length x1 x2 y
+  set px [expr {($x1 + $x2) / 2 * $dbu}]
+  set py [expr {$y * $dbu}]
   set row [expr {max(0, min($row_count - 1, round(($py - [$core yMin] - $radius / 2) / $pitch_y)))}]
   set column [dict get $columns $row]
   dict incr columns $row
-  puts "spares: group $column $row added for the point at [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] um"
+  puts "spares: group $column $row added for a stretch of [format %.1f $length] um at [format %.1f [expr {($x1 + $x2) / 2}]] [format %.1f $y] um"
   add_group $column $row $px $py
 }
-puts "spares: [expr {[llength $groups] / 4}] groups of [expr {$group_width / double($dbu)}] um, $lattice on the grid, largest distance [format %.1f [expr {$worst / double($dbu)}]] um"
+lassign [largest_distance [group_boxes] $hard] worst where
+puts "spares: [expr {[llength $groups] / 4}] groups of [expr {$group_width / double($dbu)}] um, $lattice on the grid, largest distance [format %.2f $worst] um at $where"
 global_connect
 
 # repairs leave the groups alone; the flops stay free of it, which the tree builder would refuse

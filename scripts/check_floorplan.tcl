@@ -84,6 +84,85 @@ set spare_tie_loads 8
 set spare_area_share 0.01
 set spare_reach 150.0
 
+# Stretches of the standard-cell area further than a reach from every group, along the bottom, the middle
+# and the top of every row, outside hard blockages: {length x1 x2 y} in um. A group reaches along a line
+# as far as its box grown by the reach cuts it.
+proc far_stretches {reach boxes hard} {
+  set stretches {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set rx1 [expr {[$box xMin] / double($dbu)}]
+    set ry1 [expr {[$box yMin] / double($dbu)}]
+    set rx2 [expr {[$box xMax] / double($dbu)}]
+    set ry2 [expr {[$box yMax] / double($dbu)}]
+    set free [list [list $rx1 $rx2]]
+    foreach blockage $hard {
+      lassign $blockage hx1 hy1 hx2 hy2
+      if {$hy1 >= $ry2 || $hy2 <= $ry1} continue
+      set next {}
+      foreach stretch $free {
+        lassign $stretch a b
+        if {$hx2 <= $a || $hx1 >= $b} {
+          lappend next $stretch
+          continue
+        }
+        if {$hx1 > $a} { lappend next [list $a $hx1] }
+        if {$hx2 < $b} { lappend next [list $hx2 $b] }
+      }
+      set free $next
+    }
+    foreach y [list $ry1 [expr {($ry1 + $ry2) / 2}] $ry2] {
+      set covered {}
+      foreach group $boxes {
+        lassign $group gx1 gy1 gx2 gy2
+        set dy [expr {max($gy1 - $y, 0, $y - $gy2)}]
+        if {$dy > $reach} continue
+        set half [expr {sqrt($reach * $reach - $dy * $dy)}]
+        lappend covered [list [expr {$gx1 - $half}] [expr {$gx2 + $half}]]
+      }
+      set covered [lsort -real -index 0 $covered]
+      foreach stretch $free {
+        lassign $stretch a b
+        set x $a
+        foreach interval $covered {
+          lassign $interval c d
+          if {$c >= $b} break
+          if {$c > $x + 1e-6} { lappend stretches [list [expr {$c - $x}] $x $c $y] }
+          set x [expr {max($x, $d)}]
+          if {$x >= $b} break
+        }
+        if {$x < $b - 1e-6} { lappend stretches [list [expr {$b - $x}] $x $b $y] }
+      }
+    }
+  }
+  return $stretches
+}
+
+# the largest distance from the standard-cell area to a group, to 0.05 um, and a point that lies so far
+proc largest_distance {boxes hard} {
+  set low 0.0
+  set high 500.0
+  set far [far_stretches $high $boxes $hard]
+  if {[llength $far]} {
+    lassign [lindex $far 0] length x1 x2 y
+    return [list inf [list [expr {($x1 + $x2) / 2}] $y]]
+  }
+  set where {}
+  while {$high - $low > 0.05} {
+    set middle [expr {($low + $high) / 2}]
+    set far [far_stretches $middle $boxes $hard]
+    if {[llength $far]} {
+      set low $middle
+      lassign [lindex [lsort -real -decreasing -index 0 $far] 0] length x1 x2 y
+      set where [list [expr {($x1 + $x2) / 2}] $y]
+    } else {
+      set high $middle
+    }
+  }
+  list $high $where
+}
+
 # settings against the specification's targets
 result settings:utilization [expr {$core_utilization == $target_utilization}] "core_utilization $core_utilization"
 result settings:aspect [expr {$die_aspect == $target_aspect}] "die_aspect $die_aspect"
@@ -620,33 +699,13 @@ if {![llength $spare_group_range]} {
     spare_fault chains "$name reached by the walk of chain $chain"
   }
 
-  # largest distance from the standard-cell area to a group, every 10 um on every third row
+  # largest distance from the standard-cell area to a group, along the bottom, middle and top of every row
   set hard {}
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} { lappend hard [box_um [$blockage getBBox]] }
   }
-  set worst [list 0.0 0.0 0.0]
-  set index 0
-  foreach row [$block getRows] {
-    if {[incr index] % 3} continue
-    lassign [box_um [$row getBBox]] row_x1 row_y1 row_x2 row_y2
-    set y [expr {($row_y1 + $row_y2) / 2}]
-    for {set x $row_x1} {$x <= $row_x2} {set x [expr {$x + 10.0}]} {
-      set blocked 0
-      foreach box $hard {
-        lassign $box hx1 hy1 hx2 hy2
-        if {$x >= $hx1 && $x <= $hx2 && $y >= $hy1 && $y <= $hy2} { set blocked 1; break }
-      }
-      if {$blocked} continue
-      set nearest 1e18
-      foreach box $boxes {
-        lassign $box gx1 gy1 gx2 gy2
-        set distance [expr {hypot(max($gx1 - $x, 0, $x - $gx2), max($gy1 - $y, 0, $y - $gy2))}]
-        if {$distance < $nearest} { set nearest $distance }
-      }
-      if {$nearest > [lindex $worst 0]} { set worst [list $nearest $x $y] }
-    }
-  }
+  lassign [largest_distance $boxes $hard] reach where
+  set worst [list $reach {*}$where]
 
   lassign $spare_group_range fewest most
   set share [expr {$spare_area / $cell_area}]
@@ -661,7 +720,7 @@ if {![llength $spare_group_range]} {
   spare_result ties "$tie_nets tie nets with at most $spare_tie_loads loads each, all in their own group"
   spare_result chains "[dict size $spares_on_chain] spare flops reached by a scan chain walk"
   result spares:distance [expr {[lindex $worst 0] <= $spare_reach}] \
-    [format "largest distance from the standard-cell area to a group %.1f um at (%.1f, %.1f) um, at most %.0f um" {*}$worst $spare_reach]
+    [format "largest distance from the standard-cell area to a group %.2f um at (%.1f, %.1f) um, at most %.0f um" {*}$worst $spare_reach]
 }
 
 if {$failures} {

@@ -98,10 +98,15 @@ def main():
         inversions.append(int(inverted))
         print(f"chain {index}: {len(chain)} flops from {chain[0]} to {chain[-1]}", file=sys.stderr)
 
-    # every scan flop must sit on exactly one chain
-    missing = [inst for inst in flops if inst not in stitched]
+    # every scan flop must sit on exactly one chain, and no spare flop on any
+    spares = [inst for inst in flops if inst.startswith("spare_")]
+    chained_spares = [inst for inst in spares if inst in stitched]
+    if chained_spares:
+        sys.exit(f"scan chains: {len(chained_spares)} spare flops on a chain, such as {chained_spares[0]}")
+    missing = [inst for inst in flops if inst not in stitched and not inst.startswith("spare_")]
     if missing:
         sys.exit(f"scan chains: {len(missing)} scan flops on no chain, such as {missing[0]}")
+    print(f"spare flops: {len(spares)}, on no chain", file=sys.stderr)
 
     print(f"localparam int chain_count = {chain_count};")
     print(f"localparam int chain_length [chain_count] = '{{{', '.join(map(str, lengths))}}};")
