@@ -102,8 +102,10 @@ def main(liberty_path, netlist_path, top):
             else:
                 flops.append((net_name(name), pins[kind[1]]))
         elif kind[0] == "buffer":
-            output = next(pin for pin in pins if pin != kind[1])
-            drivers[pins[output]] = ("buffer", pins[kind[1]])
+            # a spare buffer or inverter leaves its output open
+            output = next((pin for pin in pins if pin != kind[1]), None)
+            if output is not None:
+                drivers[pins[output]] = ("buffer", pins.get(kind[1]))
         elif cell == GATE_CELL:
             gates += 1
             drivers[pins[GATE_OUTPUT]] = ("gate", None)
