@@ -131,7 +131,7 @@ proc add_group {column row px py} {
     $tie setLocation $x $y
     $tie setPlacementStatus FIRM
     set x [expr {$x + [$master getWidth]}]
-    set net [odb::dbNet_create $block ${prefix}_$name]
+    set net [odb::dbNet_create $block ${prefix}_${name}_net]
     foreach mterm [$master getMTerms] {
       if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] ni {POWER GROUND}} { [$tie findITerm [$mterm getName]] connect $net }
     }

@@ -24,7 +24,7 @@ compact-early: compact-flow
 # in CI: the layout through the routed ECO stage, its floorplan and scan check with its bad inputs, the early
 # sign-off run on the placed design, routed slack and router violations, and equivalence with the patched RTL
 compact-ci: compact-flow
-	$(COMPACT_MAKE) check-floorplan-case early slack equivalence
+	$(COMPACT_MAKE) check-floorplan-case spare-activity-case early slack equivalence
 
 compact-checks: compact-flow
 	$(COMPACT_MAKE) slack scan-shift x-check gating equivalence views power clock-tree

@@ -17,7 +17,7 @@ power_window_half = workload55
 power_test_idle = idle
 power_window_idle = idle
 
-.PHONY: power power-case
+.PHONY: power power-case spare-activity-case
 .INTERMEDIATE: $(foreach workload,$(POWER_WORKLOADS),$(POWER)/$(workload).vcd)
 
 # The final netlist in the bench, one run a workload that dumps its window alone. Registers start from
@@ -46,6 +46,21 @@ $(POWER)/gated_flops.txt: $(POWER_NETLIST) $(CELL_LIBERTY) scripts/gated_flops.p
 
 $(POWER)/power_raw.txt: $(foreach workload,$(POWER_WORKLOADS),$(POWER)/$(workload).power.txt) $(POWER)/gated_flops.txt
 	cat $^ > $@
+
+# no spare cell of the derivative changes state in the full workload
+$(POWER)/spare_activity.txt: $(POWER)/full.vcd scripts/spare_activity.py
+	python3 scripts/spare_activity.py $< 1000 > $@ || (cat $@; rm $@; false)
+	cat $@
+
+ifeq ($(CONFIG),cck_rsse_compact)
+power: $(POWER)/spare_activity.txt
+endif
+
+# the check must fail on a spare flop whose output changes
+spare-activity-case: tests/cases/spare_activity_toggle.vcd scripts/spare_activity.py
+	mkdir -p $(POWER)
+	! python3 scripts/spare_activity.py $< 5 > $(POWER)/spare_activity_case.txt
+	grep -x "  bench.dut.spare_0_0_flop0.Q changes 1 times, first at 7666" $(POWER)/spare_activity_case.txt
 
 # both ratios and the gated share against the specification's limits
 power: $(POWER)/power_raw.txt scripts/power_check.py
