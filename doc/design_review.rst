@@ -413,3 +413,177 @@ configuration ``cck_rsse_eco``.
      - Both sentences name packets with ``tent_off`` at 0.
      - Reading of the interface; the bench's framing check counts pulses of
        such packets only.
+
+Release 1.3 derivative
+======================
+
+The plan of the compact derivative (*cck_rsse specification*, section Compact
+derivative) and its locked limits were reviewed against the requirements and
+the block as built, by working cases through them. F1 was
+found on the limits, and F2 to F4 on the project's own checks as they stood
+for release 1.x. The checks and runs named below are those of the
+derivative's configuration ``cck_rsse_compact`` in its own build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - The limits held the die area alone. A die of 2,699.5 x 1,687.2 um
+       (1.6:1, 4,554,553 um2) meets them and is 565 um wider than the slot
+       of 2,134.1 um. Sides within 1% of each other at the area limit still
+       admit 2,144.8 um.
+     - high
+     - The locked limits hold ``die_width_um`` and ``die_height_um`` to at
+       most 2,134.1 um each, beside ``die_area_um2``, and the specification
+       gives the limit of each side.
+     - Sign-off goals ``die_width_um``, ``die_height_um`` and
+       ``die_area_um2`` in the sign-off run of ``cck_rsse_compact``: pass
+       with 2,133.92 x 2,133.02 um and 4,551,694 um2 (closure run of commit
+       4523532).
+   * - F2
+     - The floorplan check read release 1.x's settings and demanded an aspect
+       of 1.6, 56% utilization within 2 points and release 1.x's macro
+       column. The correct square die (aspect 1.000, 61.9%) failed it, and a
+       1.6:1 die passed.
+     - medium
+     - The check takes its targets from the configuration that it runs on:
+       the sides, utilization and macro plan of the derivative, and release
+       1.x's own for release 1.x.
+     - Floorplan check of the derivative on its placed design, with targets
+       from ``cck_rsse_compact``: passes in the closure run of commit
+       4523532 (sides, 61.6% and the macro plan). ``make
+       check-floorplan-case`` in the derivative's build: the 1.6:1 outline
+       fails on ``outline:width`` and ``outline:aspect`` (CI run of commit
+       f3cda0a).
+   * - F3
+     - The floorplan and scan check counted every ``sg13g2_sdfrbpq`` as a
+       scan flop that needs ``scan_en`` on SCE and a place on a chain, so
+       160 to 200 spare flops with SCE tied low failed its enable and
+       coverage rules. The gated-flop figure counted them as ungated, which
+       gave 98.6%.
+     - medium
+     - Scan stitching, the floorplan and scan check and the gated-flop
+       figure select the spares by name (``spare_*``), hold them to their
+       own rule (SCE and CLK tied low, on no chain) and count them apart.
+     - Floorplan and scan check of the derivative with the spare rule:
+       passes in the closure run, 90 groups and 180 spare flops apart. Its
+       bad input with a spare flop on a chain fails on ``spares:flops``,
+       ``spares:inputs``, ``spares:chains`` and the chain (CI run of commit
+       f3cda0a). Gated-flop figure of ``make power``: 16,718 of 16,753 flops
+       behind a gate, the 180 spare flops apart (closure run).
+   * - F4
+     - The pending rows of the project's own checks (``clock_tree_buffers``,
+       ``clock_tree_mean``, ``clock_power_full``, ``clock_power_idle`` and
+       the routed slack) named no configuration and gave release 1.1's
+       figures. A worse tree of the derivative would have passed on them,
+       and one that met its targets could not have cleared them.
+     - low
+     - Own checks take their targets from the configuration and their
+       pending rows carry its name (``cck_rsse_compact.clock_tree_mean``),
+       which make passes to them.
+     - Clock-tree check and routed slack check of the derivative, read
+       against its own rows in ``tb/pending``: four figures listed under
+       ``cck_rsse_compact``, levels and spread met, slack met unlisted
+       (closure run). ``make clock-tree-case`` and ``make slack-case``: a
+       release 1.1 row does not excuse the derivative (CI run of commit
+       f3cda0a).
+   * - F5
+     - Spare groups are placed and checked against the 150 um rule by
+       sampling every third row every 10 um, which gave 149.3 um in the
+       trial with the pair on the south edge. Sampled every 1 um along every
+       row, that placed design lies up to 154.7 um from a group at
+       (275.1, 1,525.2) and (805.1, 1,525.2) um, in lane 1's channel, which
+       holds one group, and 91 of the points are further than 150 um. The
+       floorplan and scan check samples alike and passes the layout.
+     - medium
+     - The flow and the check find the stretches of each row out of reach
+       exactly, along the bottom, middle and top of every row, and the flow
+       adds a group in the middle of the longest one until none is left. That
+       adds two groups in lane 1's channel (90 groups, 22,861 um2, 0.97% of
+       the cell area, largest distance 149.32 um).
+     - Floorplan and scan check of the derivative, ``spares:distance``:
+       149.32 um with 90 groups (closure run).
+   * - F6
+     - The chain list of the scan shift test takes every scan flop of the
+       netlist and stops when one is on no chain. On the netlist of the
+       trial's placed design it stops with 176 scan flops on no chain, the
+       first ``spare_0_0_flop0``, while the same netlist without the spare
+       groups gives all 17 chains. ``make scan-shift`` therefore fails on the
+       derivative, and with it ``make compact`` and ``make signoff``. CI
+       runs no scan shift test on the derivative, so CI does not show it.
+     - high
+     - The chain list leaves out the flops named ``spare_*``, fails when a
+       chain passes through one of them and prints their count apart.
+     - ``make scan-shift`` on the derivative's final netlist: all 17
+       chains pass, the 180 spare flops on none (closure run).
+   * - F7
+     - The trial's routed clk tree has 3,724 buffers and inverters against at
+       most 3,000, 77 more than release 1.1. Of its 2,693 leaves, 1,477 (55%)
+       drive fewer than eight registers, against 49% in release 1.1, because
+       the plan keeps the register groups spread. The 292 registers behind
+       ``gen_lane[0].u_lane.u_difference_gate`` span 1,898 x 1,452 um and the
+       448 behind ``u_acs_bank.gen_register_group[3].u_update_gate`` span
+       2,014 x 1,992 um. Full leaves for the 16,715 registers would still
+       number 2,090, which with the trial's 1,031 other buffers gives 3,121.
+       The plan names no step that gathers a gate's registers, and release
+       1.1's tree of 3,647 buffers drew 11.191 mW against the 9.0 mW target.
+     - medium
+     - None in this release. Four trials on the placement and the tree
+       (run record *Release 1.3 derivative*) left the register groups spread,
+       and the figures that miss stand in ``tb/pending`` under
+       ``cck_rsse_compact``.
+     - ``make clock-tree`` and ``make power`` on the derivative: 3,849
+       buffers, mean insertion 2.411 ns, clock power 12.233 and 1.058 mW,
+       listed (closure run).
+   * - F8
+     - The table of the placement plan does not describe the trial's placed
+       design, from which it is said to be taken. Of the 75 ``config_ring``
+       registers, 73 lie below y = 500 um beside the south edge, and none
+       lies within 880 um of the ring pins on the north edge. Of the 5,193
+       ``acs_bank`` registers, 1,061 (20%) lie north of y = 1,700 um, a
+       cluster that the table leaves out. Lane 0's tail-subtract registers
+       centre at (416, 1,259) um, about 700 um from the symbol registers at
+       (138, 1,907) um, where the table puts both lane heads beside them.
+     - low
+     - The table is written again from the registers' places by unit in the
+       placed design of the closure run, with these figures.
+     - Units picture of the closure run (``runs/release_13_units.png``).
+   * - F9
+     - Of the 40 south pins, 13 lie between x = 134 and 900 um, under the
+       decision pair and its halo (x = 130.3 to 994.8 um). They are
+       ``test_mode``, ``rst_ring_n`` and ``clk_ring``, placed by the pin
+       placer, and ten scan ports, which scan stitching puts under the ends
+       of their chains. Their buffers stand beside or above the pair, so in
+       the trial the routed nets from the pins of ``scan_in[3]`` and
+       ``scan_out[2]`` to their buffers are 1,225 and 1,140 um long, against
+       12 to 14 um for ``scan_in[0]``, ``scan_out[0]``, ``scan_en`` and
+       ``rst_n``.
+     - low
+     - The south pin region of the floorplan and the scan port places of
+       scan stitching leave out the pair's span, x = 130 to 995 um.
+     - Pin places of the closure run: no south pin between x = 130 and
+       995 um, and the floorplan and scan check passes.
+   * - F10
+     - The specification gives a core of 2,113.92 x 2,113.02 um, 4,404 sites
+       by 559 rows. The 10 um margin is not a whole number of sites or rows,
+       so the flow's rows start at (10.08, 11.34) um and the trial's core is
+       4,403 sites by 558 rows, 2,113.44 x 2,109.24 um (4,457,752 um2). A
+       559th row would end at 2,124.36 um, above the margin at 2,123.02 um.
+       The spare grid's rows are therefore 217.36 um apart, not 217.8 um.
+       The decision pair's channel, whose upper macro is snapped to the
+       nearest row, is 62.66 um, not 64 um. The trial's cell area grew 6.6%
+       from placement to the routed ECO stage, not the 4.7% assumed, so its
+       routed block is 65.1% dense, not near 64%.
+     - low
+     - The specification gives the core that the flow builds and derives the
+       utilization, the grid pitch, the channel and the routed density from
+       it.
+     - Section Compact derivative, with the closure run's rows (4,403 by
+       558), grid pitch (217.36 um), channel (62.66 um) and routed density
+       (64.3%).

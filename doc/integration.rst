@@ -44,6 +44,128 @@ scan                        Chains 2, 3 and 8 hold 1,048, 1,045 and 1,045
                             flops and chain 16 holds 38.
 ==========================  ==================================================
 
+Release 1.3 derivative for the chip
+===================================
+
+The compact derivative ``cck_rsse_compact`` is release 1.2's function laid
+out again for a square slot: the same ports, pin edges, clocks, resets, ring
+and scan chains, on a smaller die with spare cells. ``make compact`` (or
+``make signoff``) writes its views into ``build/compact/views`` in the same
+form as release 1.2's. The figures below come from those views and from the
+derivative's closure run (run record *Release 1.3 derivative*), against
+release 1.2's views.
+
+==========================  ==================================================
+item                        derivative, against release 1.2
+==========================  ==================================================
+outline                     2,133.92 x 2,133.02 um (4,551,694 um2), against
+                            2,846.72 x 1,777.70 um. Every layer up to Metal5
+                            and TopMetal1 stays inside it, and TopMetal2 is
+                            free over the whole die.
+west pins                   ``chip_`` and ``tent_``, between y = 767.8 and
+                            1,362.5 um, level with the middle band.
+east pins                   ``dec_``, between y = 767.8 and 813.1 um.
+north pins                  ``ring_``, between 40% and 60% of the width.
+south pins                  ``clk`` at x = 1,067.0 um, the middle of the edge.
+                            The other clock, the resets, ``test_mode`` and
+                            ``scan_en`` stand east of x = 995 um, clear of the
+                            decision pair. The scan ports stand under the ends
+                            of their chains, 34 pins from x = 51.8 um, and
+                            none in front of the decision pair.
+supplies                    As release 1.2: block pins on TopMetal1 straps.
+SRAMs                       Same instances, new places (table below).
+spare cells                 New: 90 groups for metal-only fixes (below).
+timing models               New arcs (table below).
+scan                        17 chains, 1,044 or 1,045 flops on ``clk`` and 38
+                            on ``clk_ring``. Spare flops are on no chain.
+==========================  ==================================================
+
+===========================================  ==========  ==========  ======
+SRAM instance                                x (um)      y (um)      orient
+===========================================  ==========  ==========  ======
+``u_traceback.u_decision_ram.u_low``         170.34      11.34       FS
+``u_traceback.u_decision_ram.u_high``        170.34      192.78      N
+``gen_lane[0].u_lane.u_tail_ram.u_low``      170.34      532.98      FS
+``gen_lane[0].u_lane.u_tail_ram.u_high``     170.34      661.50      N
+``gen_lane[1].u_lane.u_tail_ram.u_low``      170.34      1,409.94    FS
+``gen_lane[1].u_lane.u_tail_ram.u_high``     170.34      1,538.46    N
+===========================================  ==========  ==========  ======
+
+Places are the lower left corners of the placed macros, in the block's
+coordinates. The decision pair stands on the south edge, and the two tail
+pairs beside the middle band, all in one column whose pins face the channels
+between the pairs.
+
+Spare groups
+------------
+
+The derivative holds 90 groups of spare cells for fixes after tape-out that
+change metal alone. Each group stands in one row, 67.2 um long, and holds two
+``sg13g2_sdfrbpq_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
+``sg13g2_inv_1``, a ``sg13g2_buf_1``, a ``sg13g2_mux2_1``, a
+``sg13g2_xor2_1``, a ``sg13g2_a21oi_1`` and a ``sg13g2_o21ai_1``, with three
+tie-low and one tie-high cell of its own. Every input is tied through those
+tie cells and every output is open, so the groups draw only leakage, and no
+spare sits on a scan chain or a clock tree. No point of the standard-cell area
+lies more than 150 um from a group. ``cck_rsse_spares.txt`` in the views lists
+every group with its place, row orientation and cells, and instance names
+follow ``spare_<column>_<row>_<cell>`` (cells ``flop0``, ``flop1``,
+``nand0``, ``nand1``, ``nor0``, ``nor1``, ``inv0``, ``inv1``, ``buf``,
+``mux``, ``xor``, ``a21oi``, ``o21ai``, ``tielo0`` to ``tielo2``,
+``tiehi0``).
+
+A fix cuts a spare input from its tie net and a logic net from its old load,
+and joins them on Metal1 to Metal5. A spare flop used as a register must also
+get a clock from a leaf net of the tree nearby and a reset from a reset net,
+and its new clock load, its hold and the timing of the changed paths must be
+checked again on the extracted layout. A spare flop that joins the logic stays
+off the scan chains unless the chains are stitched again. The tie cells' nets
+must keep a tie cell on every input that stays unused.
+
+Timing models
+-------------
+
+The arcs of the ``func`` models against release 1.2's, from ``make
+check-views`` on both sets of views. Figures are in ns, the clock-to-output
+range and the worst setup and hold over the bits of each group.
+
+=========================  =========================  =========================
+arc, slow corner           release 1.2                derivative
+=========================  =========================  =========================
+``clk`` insertion          1.613 to 2.422             0.872 to 2.699
+``clk_ring`` insertion     1.466 to 1.515             0.862 to 0.937
+``chip_`` in               setup 0.554, hold 1.588    setup 0.555, hold 1.768
+``chip_ready`` out         3.154 to 3.624             3.276 to 3.875
+``tent_`` out              3.276 to 3.666             3.500 to 3.906
+``dec_`` out               3.440 to 3.943             3.345 to 3.731
+``ring_`` in               setup 1.015, hold 0.592    setup 2.346, hold -0.875
+``ring_dout`` out          2.555 to 2.666             2.140 to 2.222
+=========================  =========================  =========================
+
+=========================  =========================  =========================
+arc, fast corner           release 1.2                derivative
+=========================  =========================  =========================
+``clk`` insertion          0.674 to 1.019             0.397 to 1.119
+``clk_ring`` insertion     0.614 to 0.643             0.373 to 0.407
+``chip_`` in               setup 0.194, hold 0.656    setup 0.215, hold 0.724
+``chip_ready`` out         1.258 to 1.437             1.331 to 1.573
+``tent_`` out              1.281 to 1.421             1.430 to 1.579
+``dec_`` out               1.418 to 1.587             1.368 to 1.516
+``ring_`` in               setup 0.342, hold 0.281    setup 0.827, hold -0.265
+``ring_dout`` out          1.025 to 1.071             0.906 to 0.942
+=========================  =========================  =========================
+
+The ``clk`` insertion of the models spans every clocked pin, SRAM clocks
+included, whose branches start early. Mean register insertion at the slow
+corner is 2.411 ns on the derivative's routed tree, against 2.211 ns in release
+1.2. The ring's registers stand near the south edge, where ``clk_ring``
+enters, so its tree is shorter and the ring's data ports on the north edge
+take longer wires: the ``ring_`` setup grows by 1.3 ns at the slow corner,
+well inside the 16 ns budget. Port budgets count from the mean clock arrival
+as in release 1.2, and every budget is met in the derivative's sign-off run.
+A chip that moves from release 1.2 to the derivative must time its paths to
+``tent_``, ``chip_ready`` and the ring again with these models.
+
 Views
 =====
 

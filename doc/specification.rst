@@ -594,8 +594,9 @@ Floorplan
 The die is a rectangle 1.6 times as wide as it is tall, sized for 56%
 utilization, counted as standard cells and macros over the core. With 2.35 mm2
 of placed cells, scan flops and port buffers included, and 0.388 mm2 of macros,
-the core is 2,826.24 x 1,753.92 um inside a 10 um margin, and the die is
-2,846.72 x 1,777.70 um (5,060,614 um2). The outline is fixed from the RTL
+the core is 2,826.72 x 1,757.70 um inside a 10 um margin, and the die is
+2,846.72 x 1,777.70 um (5,060,614 um2). The rows fill 2,826.24 x 1,753.92 um
+of the core, since they stand on the grid of whole sites and rows. The outline is fixed from the RTL
 freeze on (below), and the flow no longer sizes it from the netlist.
 
 =====================  ======================================================
@@ -719,6 +720,7 @@ clock power at idle, typical (mW)           1.304        0.968
 The gates' branches now dominate the insertion, since half of it lies behind
 the last gate. The six SRAM clock pins lead their read-capture registers by
 0.21 to 0.53 ns on the estimate after the tree.
+
 Power measurement
 =================
 
@@ -776,3 +778,267 @@ cell through buffers and inverters only.
 The testbench takes at most twelve runs in sign-off, so its ``rate55`` run
 runs the idle test before its own case and the case ``workload55`` after it.
 The power measurement runs the ``idle`` and ``workload55`` tests alone.
+
+Compact derivative
+==================
+
+The compact derivative is release 1.2's design laid out again from synthesis on
+a square die for the slot of a second chip, with spare cells. It is built from
+the frozen RTL with the release 1.2 patch applied by make, in the sign-off
+configuration ``cck_rsse_compact`` and the folder ``build/compact``. Clocks,
+modes, port budgets, corners, uncertainty, power ratios, the IR-drop limit, the
+routing layers Metal1 to Metal5 and the pin edges are those of release 1.x.
+Release 1.1 and release 1.2 stay as they are.
+
+Outline
+-------
+
+The slot takes at most 2,134.1 um a side, and the die must have at most 90% of
+the area of release 1.x, 4,554,553 um2 of 5,060,614 um2. The die is the largest
+square of whole sites (0.48 um) and rows (3.78 um) that keeps the 10 um core
+margin inside the slot: a core of 2,113.92 x 2,113.02 um in a die of
+2,133.92 x 2,133.02 um. The margin is no whole number of sites or rows, so the
+rows start at (10.08, 11.34) um and fill 4,403 sites by 558 rows of the core,
+2,113.44 x 2,109.24 um (4,457,752 um2), over which utilization is counted.
+
+==========================  ===================  ========================
+figure                      release 1.x          derivative
+==========================  ===================  ========================
+die (um)                    2,846.72 x 1,777.70  2,133.92 x 2,133.02
+die area (um2)              5,060,614            4,551,694 (89.9%)
+rows (um)                   2,826.24 x 1,753.92  2,113.44 x 2,109.24
+utilization target          56%                  62%
+placement density target    0.62                 0.70
+utilization, placed         55.2%                61.6%
+utilization, routed         57.5%                64.3%
+==========================  ===================  ========================
+
+Release 1.x placed 2.355 mm2 of cells, scan flops and port buffers included,
+and 0.388 mm2 of macros, 2.743 mm2 in all. Counted as release 1.x counts
+utilization (cells as placed and macros, over the rows, at placement), they
+fill 61.5% of the derivative's 4.458 mm2. The spare groups add 0.023 mm2, half
+a point, so the derivative is near 62% used at placement. From placement to
+the routed ECO stage the tree, hold repair and the ECO stage add about 5% of
+cell area, so the routed block is near 64% dense.
+
+Macros
+------
+
+The six macros stand in three facing pairs in a west column at x = 170.34 um,
+which leaves a 160 um west strip for the chip input's port logic and the tail
+builder. The lower macro of each pair is mirrored so that both face a channel
+of 64 um (62.66 um for the decision pair, whose upper macro is snapped to a
+row), and every macro has a 40 um halo. The macros stay unrotated as in
+release 1.x, with their supply pins upright on Metal4. They are 784.48 um
+wide, 37% of the die's width, and the three pairs with their channels take
+only about 690 um of the column's height, so the column is not filled.
+
+The middle band is 600 um tall and centred on the die (y from 766.5 to
+1,366.5 um) as in release 1.x, and the west and east pins stand level with it.
+Lane 0's tail pair stands directly below the middle band, its top 40 um below
+it, and lane 1's directly above it. Both tail pairs then lie within about
+450 um of the middle band's west end, where the chip input's pins are, so the
+chip input's symbol registers can sit near both lane heads.
+
+The decision pair stands on the core's south edge. The bank writes its decision
+words into the decision pair and the traceback reads them, so the traceback
+and most of the bank follow the pair to the south, beside the clock's entry at
+the middle of the south edge. The decided bits still cross from the
+traceback's queue to the east edge through registers. The south pins other
+than the scan ports stand east of the pair, and scan stitching moves a scan
+port that would stand in front of the pair to its east end, so no pin wire has
+to go round a macro. Trial layouts judged the north edge against the south
+(run record *Release 1.3 derivative*). With the pair on the north edge the
+bank and the traceback settled in the north, and setup at placement, with the
+spare groups and pins as built, missed by 0.64 ns; on the south edge it was
+met with +0.124 ns.
+
+Placement plan
+--------------
+
+No unit has a region. The macros, the pins, the port buffers and the spare
+groups are fixed first, and global placement by timing then arranges the
+standard cells. The table gives where the registers of each unit stand in the
+placed design of the closure run, as centres and the span of the middle 80%
+of each unit's registers, and the units picture shows the same.
+
+=====================  ========================================================
+unit                   place of its registers
+=====================  ========================================================
+chip_input             north-west, above lane 1's tail pair: centre (255, 1,664)
+                       um, the symbol registers at (288, 1,699) um
+lane 1                 head (tail subtract) at (668, 1,687) um, beside the
+                       symbol registers; read capture in its pair's channel;
+                       the rest spread east over x = 567 to 1,969 um
+lane 0                 head at (542, 1,243) um, in the middle band's west part,
+                       about 470 um from the symbol registers; read capture in
+                       its pair's channel; the rest spread east and
+                       interleaved with lane 1
+acs_bank               along the east edge from north to south and along the
+                       south band east of the decision pair, centre
+                       (1,497, 904) um: 52% of its registers south of
+                       y = 700 um, beside the traceback, and 19% north of
+                       y = 1,700 um
+best_state             east, centre (1,835, 923) um
+traceback              along the south edge, y = 34 to 212 um, east of the
+                       decision pair
+tail_builder           the west strip, x = 32 to 439 um, between the lower
+                       tail pair and the middle band
+config_ring            near the south edge's middle, centre (993, 220) um,
+                       where ``clk_ring`` and the resets enter; its data ports
+                       are on the north edge with a 16 ns budget
+=====================  ========================================================
+
+Release 1.1's band trial held each lane in a full-width band above or below
+the middle band and missed setup by 4.0 ns at placement, because the chip
+input's symbol registers feed both lanes and their wires then cross each
+lane's band. Here nothing holds a lane away from the other lane's head, and
+both heads stand within 500 um of the symbol registers. A region that held
+the bank's registers and gates in the middle band was tried on the derivative.
+It spread them thinly over the region, and the tree grew to 3,548 buffers with
+a mean insertion of 3.15 ns at the tree stage, so the region was dropped.
+
+Setup at placement, the flow's estimate at the slow corner on functional
+paths, is +0.124 ns in the closure run.
+
+Power grid
+----------
+
+The grid is that of release 1.x, and the static drop may be at most 3% on
+each rail.
+
+==========  ======================================  =======  =======
+layer       straps                                  width    pitch
+==========  ======================================  =======  =======
+Metal1      rails along the rows
+Metal5      across, midway between rails            1.2 um   37.8 um
+TopMetal1   up and down, with the supply pins       2.2 um   75.6 um
+Metal5      across each SRAM's Metal4 supply pins   1.8 um   10 um
+==========  ======================================  =======  =======
+
+======  =======================  =======
+rail    static drop, closure     limit
+======  =======================  =======
+VDD     0.053%                   3%
+VSS     0.056%                   3%
+======  =======================  =======
+
+Clock tree
+----------
+
+The ``clk`` tree keeps release 1.1's structure and targets. It enters at the
+middle of the south edge through a buffer at the pin, with at most eight loads
+a cell and a skew bound of 0.25 ns. Each clock gate is placed at the middle of
+what it clocks before the tree is built, and the leaves aim at 120 ps at the
+slow corner. The SRAM branches hang on ungated nets, each through a buffer of
+its own beside the net's driver, 0.3 ns ahead of their read-capture registers.
+Tree figures are taken at the slow corner on the routed layout, and power
+figures at the typical corner from ``make power``. The two trials are the
+routed layouts with the decision pair on the north and on the south edge,
+before the review's fixes (run record *Release 1.3 derivative*).
+
+==============================  ===========  ===========  ========  ======
+figure                          trial,       trial,       closure   target
+                                pair north   pair south   run
+==============================  ===========  ===========  ========  ======
+buffers and inverters           3,440        3,724        3,849     3,000
+levels from the clock pin       13           15           14        16
+mean register insertion (ns)    2.460        2.185        2.411     2.2
+latest minus earliest (ns)      0.373        0.288        0.334     0.6
+clock power, full load (mW)                               12.233    9.0
+clock power, idle (mW)                                    1.058     0.9
+==============================  ===========  ===========  ========  ======
+
+The register groups stay spread. The registers behind a lane's finer gates
+spread over up to about 1.9 mm and the 28 registers of each compare-select
+unit over up to 2 mm, so over half of the leaves drive fewer than eight
+registers, and the buffer count and the clock power follow from that. The
+closure run misses the buffer count, the mean insertion and both clock powers,
+which stand in ``tb/pending`` under ``cck_rsse_compact``, and meets the levels
+and the spread. The trials that tried to gather the groups (a region for the
+bank, a smaller leaf diameter, a wider skew bound, the pair on the north edge)
+are in the run record.
+
+Spare cells
+-----------
+
+Spare groups are kept for metal-only fixes after tape-out. A group stands in
+one row, 67.2 um long and 254 um2, and holds these cells. Every input is tied
+through the group's own tie cells, each driving at most eight inputs, the
+library's fanout limit.
+
+================  ================  =========================================
+cell              type              inputs
+================  ================  =========================================
+flop0, flop1      sg13g2_sdfrbpq_1  RESET_B high (reset inactive), CLK, D,
+                                    SCD and SCE low
+nand0, nand1      sg13g2_nand2_1    high
+nor0, nor1        sg13g2_nor2_1     low
+inv0, inv1        sg13g2_inv_1      low
+buf               sg13g2_buf_1      low
+mux               sg13g2_mux2_1     low
+xor               sg13g2_xor2_1     high
+a21oi             sg13g2_a21oi_1    low
+o21ai             sg13g2_o21ai_1    low
+tielo0 to tielo2  sg13g2_tielo      drive the low inputs
+tiehi0            sg13g2_tiehi      drives the high inputs
+================  ================  =========================================
+
+Every output is open, so no spare cell switches, joins a scan chain or sits on
+a clock tree. An instance is named ``spare_<column>_<row>_<cell>`` with a cell
+name from the table, and each tie net carries the name of its tie cell with
+``_net`` added.
+
+The groups are placed and fixed before global placement, on a hexagonal grid
+of radius 153 um. Its ten rows are 217.36 um apart, the rows' height less one
+radius over nine, and every other row is shifted by half the pitch of 265 um.
+The first row lies half a radius above the lowest row's bottom and the first
+column on the west edge of the rows. A grid point on a macro or its halo moves
+to the nearest free place in the rows. The flow then finds the stretches of
+the standard-cell area further than 150 um from every group, exactly along the
+bottom, the middle and the top of each row and outside the hard blockages,
+and adds a group in the middle of the longest one, numbered as the next column
+of the nearest grid row, until none is left. The floorplan and scan check
+measures the largest distance in the same way, to 0.05 um.
+
+=====================================  ==========  ============
+spare groups                           trial       closure run
+=====================================  ==========  ============
+groups                                 88          90
+on the grid, added                     85, 3       85, 5
+largest distance to a group (um)       149.3       149.32
+area (um2)                             22,350      22,861
+=====================================  ==========  ============
+
+The trial sampled every 10 um along every third row and found the largest
+distance 149.3 um, but two stretches of lane 1's channel lay 154.7 um from a
+group. The closure run judges the rows exactly and adds five groups in the
+tail pairs' channels. The groups take 0.97% of the cell area, and they count in utilization and in the
+cell ceiling. They are marked don't-touch, so repairs leave them alone. The
+flops are not marked, since the tree builder would refuse a don't-touch flop,
+and they have no timing path to repair. Scan stitching, the floorplan and scan
+check and the gated-flop figure select the spares by name and count them apart.
+A list of the groups with their places is generated with the views
+(``build/compact/views/cck_rsse_spares.txt``). A fix connects a group's cells
+to the logic by changes of metal alone. The *cck_rsse integration notes*,
+section Release 1.3 derivative for the chip, give what the chip team must keep
+in mind for such a fix.
+
+Sign-off
+--------
+
+The derivative signs off in ``signoff/cck_rsse_compact.toml`` under the name
+``cck_rsse_compact``. It includes the derivative's locked limits, which are
+release 1.x's limits with ``die_area_um2``, ``die_width_um`` and
+``die_height_um`` held to the outline's limits above. It reads the design file
+of the patched copy (``eco/design.json``), builds in ``build/compact`` and has
+no frozen table, since nothing of release 1.x's layout is kept. The project's
+own checks take their targets from the configuration that they run on, and
+their pending rows carry its name (``cck_rsse_compact.<key>``), so a figure
+of one layout never stands for another.
+
+``make compact`` builds and signs off the derivative alone, and ``make
+signoff`` builds release 1.1, the release 1.2 ECO and the derivative. The
+layout tool's results follow its thread count, so the flow runs at six
+threads for the derivative and at eight for release 1.1, and CI runs both
+layouts side by side.

@@ -38,6 +38,15 @@ e9f8c62             sign-off   +0.246    0.000     +0.117     -                 
 647a24f (closure)   sign-off   +0.246    0.000     +0.117     -                                  0    2.46 mm2   release_12_eco.rst
 45e1707 (release)   sign-off   +0.246    0.000     +0.117     -                                  0    2.46 mm2   release_12_eco.rst
 45e1707 (1.1 rec.)  sign-off   +0.246    0.000     +0.117     -                                  0    2.46 mm2   release_12_eco.rst
+1.3 trial 1         placement  +0.128    0.000     -0.47      876 edges, all with free tracks    -    2.34 mm2   release_13_compact.rst
+1.3 trial 1         route      +0.02     0.000     +0.12      887 edges, all with free tracks    0    2.49 mm2   release_13_compact.rst
+1.3 trial 2         placement  +0.018    0.000     -0.48      1,381 edges, all with free tracks  -    2.36 mm2   release_13_compact.rst
+1.3 trial 2         route      +0.10     0.000     +0.13      1,686 edges, all with free tracks  0    2.51 mm2   release_13_compact.rst
+1.3 trial 3         placement  -0.049    -0.049    -0.46      -                                  -    2.39 mm2   release_13_compact.rst
+1.3 trial 6         placement  -0.638    -20.863   -0.47      1,083 edges, all with free tracks  -    2.34 mm2   release_13_compact.rst
+4523532 (closure)   placement  +0.124    0.000     -0.49      1,720 edges, all with free tracks  -    2.36 mm2   release_13_compact.rst
+4523532 (closure)   route      +0.10     0.000     +0.12      1,684 edges, all with free tracks  0    2.48 mm2   release_13_compact.rst
+4523532 (closure)   sign-off   +0.177    0.000     +0.109     -                                  0    2.48 mm2   release_13_compact.rst
 ==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
 Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs*,
