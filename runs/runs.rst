@@ -47,13 +47,17 @@ e9f8c62             sign-off   +0.246    0.000     +0.117     -                 
 4523532 (closure)   placement  +0.124    0.000     -0.49      1,720 edges, all with free tracks  -    2.36 mm2   release_13_compact.rst
 4523532 (closure)   route      +0.10     0.000     +0.12      1,684 edges, all with free tracks  0    2.48 mm2   release_13_compact.rst
 4523532 (closure)   sign-off   +0.177    0.000     +0.109     -                                  0    2.48 mm2   release_13_compact.rst
+4523532 (record)    sign-off   +0.177    0.000     +0.109     -                                  0    2.48 mm2   release_13_compact.rst
 ==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
 Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs*,
 *Second mutant run* and *Third mutant run* (testbench), *Gate-level power*,
-*Release 1.0 runs*, *Release 1.1 clock tree*, *Release 1.1 runs* and
-*Release 1.2 change*. The release 1.1 closure run drew ``place_units.png`` and
-``clock_tree.png``, and the change's stage ``release_12_units.png``. Rows of
+*Release 1.0 runs*, *Release 1.1 clock tree*, *Release 1.1 runs*,
+*Release 1.2 change* and *Release 1.3 derivative*. The release 1.1 closure run
+drew ``place_units.png`` and ``clock_tree.png``, the change's stage
+``release_12_units.png`` and the derivative's closure run
+``release_13_units.png``. Rows of release 1.3 are the derivative's trials and
+its closure and record runs. Rows of
 release 1.2 are the change's ECO stage on the routed layout of release 1.1,
 trial 1 with hold repair over the whole design (2,594 cells touched, undone),
 trial 2 with the search register away from its clock leaf, and trial 3 the
@@ -61,6 +65,7 @@ first sign-off run, stopped after its electrical and equivalence failures.
 
 ``signoff.csv`` holds the main figures of each configuration's record run:
 ``cck_rsse`` from the release 1.1 record runs (run records *Release 1.1 runs*
-and *Release 1.2 change*, equal values) and ``cck_rsse_eco`` from the release 1.2 record run (run record *Release 1.2
-change*). The sign-off command writes it
+and *Release 1.2 change*, equal values), ``cck_rsse_eco`` from the release 1.2 record run (run record *Release 1.2
+change*) and ``cck_rsse_compact`` from the release 1.3 record run (run record
+*Release 1.3 derivative*). The sign-off command writes it
 when run with ``--record``, and it is not edited by hand.
