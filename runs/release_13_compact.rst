@@ -166,6 +166,23 @@ for ``cck_rsse_compact`` with 28 checks passed and the mutant bar open on its
 listed row, and frozen, rebuilt, levels, faults and record not applicable to
 that run. Its setup, hold, power and area figures equal the closure run's.
 
+CI's script ran on a clean checkout of commit d87a48b with an empty home
+folder and passed in 1,622 s, with release 1.1, the release 1.2 stage and the
+derivative's layout through the routed ECO stage and GDS in
+``build/compact``. The release run, ``signoff run
+signoff/cck_rsse_compact.toml --release``, then ran in that checkout on that
+build in 1,350 s and ended::
+
+    FAIL  mutants      1 of 2 items passed, 440 s
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL cck_rsse_compact (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+A release run takes no pending row, so the listed control mutant bar fails it,
+as it fails release 1.2's. Every other check passed, and the record check
+found the release's figures equal to the rows of the record run (setup
++0.17679 ns, hold +0.10882 ns, 60.416 mW, 128,112 synthesized cells).
+
 What was not done: the clock tree's buffer count, mean insertion and both
 clock powers stay missed and listed, after the six trials above. The scan
 ports' own budgets, DRC with the kit's extra rules and the SRAMs' insides are

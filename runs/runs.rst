@@ -48,6 +48,7 @@ e9f8c62             sign-off   +0.246    0.000     +0.117     -                 
 4523532 (closure)   route      +0.10     0.000     +0.12      1,684 edges, all with free tracks  0    2.48 mm2   release_13_compact.rst
 4523532 (closure)   sign-off   +0.177    0.000     +0.109     -                                  0    2.48 mm2   release_13_compact.rst
 4523532 (record)    sign-off   +0.177    0.000     +0.109     -                                  0    2.48 mm2   release_13_compact.rst
+d87a48b (release)   sign-off   +0.177    0.000     +0.109     -                                  0    2.48 mm2   release_13_compact.rst
 ==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
 Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs*,
@@ -57,7 +58,7 @@ Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs*,
 drew ``place_units.png`` and ``clock_tree.png``, the change's stage
 ``release_12_units.png`` and the derivative's closure run
 ``release_13_units.png``. Rows of release 1.3 are the derivative's trials and
-its closure and record runs. Rows of
+its closure, record and release runs. Rows of
 release 1.2 are the change's ECO stage on the routed layout of release 1.1,
 trial 1 with hold repair over the whole design (2,594 cells touched, undone),
 trial 2 with the search register away from its clock leaf, and trial 3 the
