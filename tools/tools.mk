@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 EQCHECK ?= eqcheck
 
 synthesize = $(GATESYN) --run-record $(1).record.json tools/synth.tcl
-layout = $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(1).log
+layout = LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(1).log
 picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(1).log
 floorplan_check = $(OPENROAD) -threads $(THREADS) -no_splash -exit
 
