@@ -19,7 +19,7 @@ switch $configuration {
     set core_size {2826.72 1757.70}
     set macro_plan {lane0 {lane band} decision {middle band} lane1 {lane band}}
   }
-  cck_rsse_compact {
+  cck_rsse_compact - cck_rsse_compact_eco {
     set core_utilization 0.62
     set die_aspect 1.0
     # The largest core of whole sites and rows that the square slot of 2,134.1 um takes with the margin:
@@ -74,7 +74,7 @@ set macro_strap_pitch 10.0
 
 # spare cell groups for metal-only fixes, none in release 1.x
 set spare_cells {}
-if {$configuration eq "cck_rsse_compact"} {
+if {$configuration in {cck_rsse_compact cck_rsse_compact_eco}} {
   set spare_cells {
     flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1 nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1
     nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 buf sg13g2_buf_1
@@ -92,7 +92,7 @@ set spare_distance 150.0
 set spare_grid_radius 153.0
 
 # placement
-set place_density [expr {$configuration eq "cck_rsse_compact" ? 0.70 : 0.62}]
+set place_density [expr {$configuration in {cck_rsse_compact cck_rsse_compact_eco} ? 0.70 : 0.62}]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set global_route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

@@ -12,9 +12,15 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
+# A rule named in FLOORPLAN_SKIP is printed and not judged: the routed layout of a metal-only change has the
+# start's placement, whose placed figures the start's own check judged.
+set skipped [expr {[info exists ::env(FLOORPLAN_SKIP)] ? $::env(FLOORPLAN_SKIP) : {}}]
+
 proc result {name ok detail} {
-  global failures
-  if {$ok} {
+  global failures skipped
+  if {$name in $skipped} {
+    puts "SKIP $name: $detail, not judged on this layout"
+  } elseif {$ok} {
     puts "PASS $name: $detail"
   } else {
     puts "FAIL $name: $detail"
@@ -55,7 +61,7 @@ switch $configuration {
     set pair_places {lane0 {lane band} lane1 {lane band} decision {middle band}}
     set spare_group_range {}
   }
-  cck_rsse_compact {
+  cck_rsse_compact - cck_rsse_compact_eco {
     set target_aspect 1.0
     set target_utilization 0.62
     set largest_side 2134.1
@@ -83,6 +89,58 @@ set spare_flop_pins {CLK lo D lo SCD lo SCE lo RESET_B hi}
 set spare_tie_loads 8
 set spare_area_share 0.01
 set spare_reach 150.0
+
+# The spares that the metal-only change used are judged as logic. Its configuration can't be checked
+# without their list, which its stage writes, so a list that is missing or empty fails.
+set reads_used_spares [expr {$configuration eq "cck_rsse_compact_eco"}]
+set used_spares [dict create]
+set used_faults {}
+if {$reads_used_spares} {
+  set used_path [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : ""}]
+  if {$used_path eq ""} {
+    lappend used_faults "no list of used spares, USED_SPARES is not set"
+  } elseif {![file isfile $used_path]} {
+    lappend used_faults "the list of used spares $used_path does not exist"
+  } else {
+    set listing [open $used_path]
+    set number 0
+    while {[gets $listing line] >= 0} {
+      incr number
+      set fields [regexp -all -inline {\S+} $line]
+      if {![llength $fields] || [string match #* [lindex $fields 0]]} continue
+      lassign $fields name cell x y
+      if {[llength $fields] < 5 || ![string is double -strict $x] || ![string is double -strict $y]} {
+        lappend used_faults "$used_path line $number: wanted <instance> <cell> <x_um> <y_um> <function>"
+      } elseif {[dict exists $used_spares $name]} {
+        lappend used_faults "$used_path line $number: $name listed twice"
+      } else {
+        dict set used_spares $name [list $cell $x $y]
+      }
+    }
+    close $listing
+    if {![dict size $used_spares] && ![llength $used_faults]} {
+      lappend used_faults "the list of used spares $used_path lists no cell"
+    }
+  }
+
+  # each listed cell a spare of the layout, of the listed cell and at the listed place
+  dict for {name entry} $used_spares {
+    lassign $entry cell x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_[0-9]+_[0-9]+_[a-z0-9]+$} $name]} {
+      lappend used_faults "$name is no spare cell of the layout"
+      dict unset used_spares $name
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+      lappend used_faults "$name is a [[$inst getMaster] getName], listed as $cell"
+    }
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    if {$x < $x1 - 0.1 || $x > $x2 + 0.1 || $y < $y1 - 0.1 || $y > $y2 + 0.1} {
+      lappend used_faults [format "%s covers (%.2f, %.2f) to (%.2f, %.2f) um, listed at (%s, %s) um" $name $x1 $y1 $x2 $y2 $x $y]
+    }
+  }
+}
 
 # Stretches of the standard-cell area further than a reach from every group, along the bottom, the middle
 # and the top of every row, outside hard blockages: {length x1 x2 y} in um. A group reaches along a line
@@ -445,28 +503,167 @@ result pin:clk [expr {abs($clock_x - ($die_x1 + $die_x2) / 2) <= 0.1 * ($die_x2 
 # scan: every scan flop on one chain of its own clock, chains ending off synchronizer first stages
 set scan_cells [lmap {plain scan} $scan_flops {set scan}]
 set plain_cells [lmap {plain scan} $scan_flops {set plain}]
-# loads behind buffers and inverters, with the number of inversions on the way
+
+# case analysis: cells evaluated, with output pin, function and inputs
+set gate_functions {
+  sg13g2_buf_* {X buffer A}
+  sg13g2_dlygate* {X buffer A}
+  sg13g2_inv_* {Y inverter A}
+  sg13g2_and2_* {X and {A B}}
+  sg13g2_or2_* {X or {A B}}
+  sg13g2_nand2_* {Y nand {A B}}
+  sg13g2_nor2_* {Y nor {A B}}
+  sg13g2_nand3_* {Y nand {A B C}}
+  sg13g2_a21oi_* {Y a21oi {A1 A2 B1}}
+  sg13g2_o21ai_* {Y o21ai {A1 A2 B1}}
+}
+
+proc gate_function {master} {
+  foreach {pattern function} $::gate_functions {
+    if {[string match $pattern $master]} { return $function }
+  }
+  return {}
+}
+
+# three-valued logic, x for unknown
+proc all_of {values} {
+  if {0 in $values} { return 0 }
+  if {"x" in $values} { return x }
+  return 1
+}
+
+proc any_of {values} {
+  if {1 in $values} { return 1 }
+  if {"x" in $values} { return x }
+  return 0
+}
+
+proc negated {value} {
+  if {$value eq "x"} { return x }
+  expr {!$value}
+}
+
+proc gate_value {kind values} {
+  switch $kind {
+    buffer { return [lindex $values 0] }
+    inverter { return [negated [lindex $values 0]] }
+    and { return [all_of $values] }
+    or { return [any_of $values] }
+    nand { return [negated [all_of $values]] }
+    nor { return [negated [any_of $values]] }
+    a21oi { return [negated [any_of [list [all_of [lrange $values 0 1]] [lindex $values 2]]]] }
+    o21ai { return [negated [all_of [list [any_of [lrange $values 0 1]] [lindex $values 2]]]] }
+  }
+}
+
+proc net_value {values net} {
+  if {$net ne "NULL" && [dict exists $values $net]} { return [dict get $values $net] }
+  return x
+}
+
+# Net values of a test mode: the given ports and every tie cell, carried forward through the gates above.
+# A gate's output is known when a controlling input or every input is known, and unknown otherwise.
+proc case_values {ports} {
+  set block [ord::get_db_block]
+  set values [dict create]
+  set queue {}
+  dict for {port value} $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      dict set values [$bterm getNet] $value
+      lappend queue [$bterm getNet]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_tielo sg13g2_tiehi}} continue
+    set net [[$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+    if {$net ne "NULL"} {
+      dict set values $net [expr {$master eq "sg13g2_tiehi"}]
+      lappend queue $net
+    }
+  }
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    foreach iterm [[lindex $queue $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set function [gate_function [[$inst getMaster] getName]]
+      if {$function eq ""} continue
+      lassign $function output kind inputs
+      set out [[$inst findITerm $output] getNet]
+      if {$out eq "NULL" || [dict exists $values $out]} continue
+      set value [gate_value $kind [lmap pin $inputs {net_value $values [[$inst findITerm $pin] getNet]}]]
+      if {$value ne "x"} {
+        dict set values $out $value
+        lappend queue $out
+      }
+    }
+  }
+  return $values
+}
+
+# Shift holds scan_en and test_mode at 1. Capture, with scan_en at 0, tells an enable that scan_en holds at 1
+# from one that is 1 in every mode, which would keep its flop shifting.
+set shift_values [case_values {scan_en 1 test_mode 1}]
+set capture_values [case_values {scan_en 0 test_mode 1}]
+
+# how a gate passes the scan data on one input in shift: keep, invert, or nothing when another input is
+# unknown or controlling
+proc shift_passage {iterm} {
+  set inst [$iterm getInst]
+  set function [gate_function [[$inst getMaster] getName]]
+  set pin [[$iterm getMTerm] getName]
+  if {$function eq "" || [net_value $::shift_values [$iterm getNet]] ne "x"} { return {} }
+  lassign $function output kind inputs
+  if {$pin ni $inputs} { return {} }
+  set outputs {}
+  foreach probe {0 1} {
+    set values {}
+    foreach input $inputs {
+      if {$input eq $pin} {
+        lappend values $probe
+      } else {
+        lappend values [net_value $::shift_values [[$inst findITerm $input] getNet]]
+      }
+    }
+    lappend outputs [gate_value $kind $values]
+  }
+  switch $outputs {
+    "0 1" { return keep }
+    "1 0" { return invert }
+  }
+  return {}
+}
+
+# loads behind buffers, inverters and gates that shift holds open, with the number of inversions and of
+# gates on the way
 proc loads_through_buffers {net} {
   set found {}
-  set nets [list $net 0]
+  set nets [list $net 0 0]
+  set seen [dict create]
   while {[llength $nets]} {
-    set nets [lassign $nets net inversions]
+    set nets [lassign $nets net inversions gates]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         set out [$inst findITerm X]
-        if {[$out getNet] ne "NULL"} { lappend nets [$out getNet] $inversions }
+        if {[$out getNet] ne "NULL"} { lappend nets [$out getNet] $inversions $gates }
       } elseif {[string match sg13g2_inv_* $master]} {
         set out [$inst findITerm Y]
-        if {[$out getNet] ne "NULL"} { lappend nets [$out getNet] [expr {$inversions + 1}] }
+        if {[$out getNet] ne "NULL"} { lappend nets [$out getNet] [expr {$inversions + 1}] $gates }
+      } elseif {[set passage [shift_passage $iterm]] ne ""} {
+        set out [$inst findITerm [lindex [gate_function $master] 0]]
+        if {[$out getNet] ne "NULL"} { lappend nets [$out getNet] [expr {$inversions + ($passage eq "invert")}] [expr {$gates + 1}] }
       } else {
-        lappend found [[$iterm getMTerm] getName] $iterm $inversions
+        lappend found [[$iterm getMTerm] getName] $iterm $inversions $gates
       }
     }
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [$bterm getName] $bterm $inversions }
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [$bterm getName] $bterm $inversions $gates }
     }
   }
   return $found
@@ -494,13 +691,35 @@ proc driver_port {net} {
   return ""
 }
 
-# spares are left out here and held to their own rule below
+# an enable on scan_en through buffers, or on logic that scan_en holds at 1
+proc enable_route {net} {
+  if {$net eq "NULL"} { return "" }
+  if {[driver_port $net] eq "scan_en"} { return port }
+  if {[net_value $::shift_values $net] eq "1" && [net_value $::capture_values $net] ne "1"} { return logic }
+  return ""
+}
+
+proc enable_fault {inst net} {
+  set name "[$inst getName] SCE"
+  if {$net eq "NULL"} { return "$name on no net" }
+  switch [net_value $::shift_values $net] {
+    1 { return "$name on net [$net getName], 1 in shift and with scan_en at 0 as well" }
+    0 { return "$name on net [$net getName], 0 in shift" }
+  }
+  return "$name on net [$net getName], unknown in shift"
+}
+
+proc logic_text {count} {
+  expr {$count ? ", $count through logic that scan_en holds at 1" : ""}
+}
+
+# spares are left out here and held to their own rule below, apart from the used ones
 set flops {}
 set spare_flops 0
 set unreplaced 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![dict exists $used_spares [$inst getName]]} {
     if {$master in $scan_cells} { incr spare_flops }
     continue
   }
@@ -509,19 +728,40 @@ foreach inst $cells {
 }
 result scan:replaced [expr {$unreplaced == 0}] "[llength $flops] scan flops, $unreplaced flops without scan, $spare_flops spare flops counted apart"
 set enabled 0
+set enabled_by_logic 0
+set enable_faults {}
 foreach inst $flops {
-  if {[driver_port [[$inst findITerm SCE] getNet]] eq "scan_en"} { incr enabled }
+  set net [[$inst findITerm SCE] getNet]
+  switch [enable_route $net] {
+    port { incr enabled }
+    logic { incr enabled; incr enabled_by_logic }
+    default { lappend enable_faults [enable_fault $inst $net] }
+  }
 }
-result scan:enable [expr {$enabled == [llength $flops]}] "$enabled of [llength $flops] scan enables on scan_en"
+result scan:enable [expr {$enabled == [llength $flops]}] "$enabled of [llength $flops] scan enables on scan_en[logic_text $enabled_by_logic]"
+foreach text [lrange $enable_faults 0 9] {
+  puts "  $text"
+}
+if {[llength $enable_faults] > 10} { puts "  and [expr {[llength $enable_faults] - 10}] more" }
 set gates 0
 set opened 0
+set opened_by_logic 0
+set gate_faults {}
 foreach inst $cells {
   if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
   incr gates
   set net [[$inst findITerm SCE] getNet]
-  if {$net ne "NULL" && [driver_port $net] eq "scan_en"} { incr opened }
+  switch [enable_route $net] {
+    port { incr opened }
+    logic { incr opened; incr opened_by_logic }
+    default { lappend gate_faults [enable_fault $inst $net] }
+  }
 }
-result scan:clock_gates [expr {$opened == $gates}] "$opened of $gates clock gates opened by scan_en"
+result scan:clock_gates [expr {$opened == $gates}] "$opened of $gates clock gates opened by scan_en[logic_text $opened_by_logic]"
+foreach text [lrange $gate_faults 0 9] {
+  puts "  $text"
+}
+if {[llength $gate_faults] > 10} { puts "  and [expr {[llength $gate_faults] - 10}] more" }
 
 set on_chain [dict create]
 set spares_on_chain [dict create]
@@ -535,26 +775,29 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
   set last ""
   set end ""
   set spares_reached 0
+  set logic_links 0
   while {$net ne "NULL" && $length <= [llength $flops]} {
     set scan_loads {}
     set ports {}
-    foreach {pin load inversions} [loads_through_buffers $net] {
+    foreach {pin load inversions gates} [loads_through_buffers $net] {
       if {$pin eq "scan_out\[$chain\]"} {
-        lappend ports [list $load $inversions]
-      } elseif {$pin eq "SCD" && [string match spare_* [[$load getInst] getName]]} {
+        lappend ports [list $load $inversions $gates]
+      } elseif {$pin eq "SCD" && [string match spare_* [[$load getInst] getName]] && ![dict exists $used_spares [[$load getInst] getName]]} {
         dict set spares_on_chain [[$load getInst] getName] $chain
         incr spares_reached
       } elseif {$pin eq "SCD"} {
-        lappend scan_loads [list $load $inversions]
+        lappend scan_loads [list $load $inversions $gates]
       }
     }
     if {[llength $ports]} {
       set end [lindex $ports 0 0]
       incr inverted [expr {[lindex $ports 0 1] % 2}]
+      incr logic_links [expr {[lindex $ports 0 2] > 0}]
       break
     }
     if {[llength $scan_loads] != 1} break
     incr inverted [expr {[lindex $scan_loads 0 1] % 2}]
+    incr logic_links [expr {[lindex $scan_loads 0 2] > 0}]
     set inst [[lindex $scan_loads 0 0] getInst]
     if {[dict exists $on_chain $inst]} break
     dict set on_chain $inst $chain
@@ -565,9 +808,37 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
   }
   set ok [expr {$end ne "" && $length > 0 && $wrong_clock == 0 && $spares_reached == 0 && ![string match $chain_end_excluded [$last getName]]}]
   set spare_text [expr {$spares_reached ? ", $spares_reached spare flops reached" : ""}]
-  result scan:chain$chain $ok "$length flops on $clock, [expr {$end eq {} ? {no path to scan_out} : {ends at scan_out}}], $wrong_clock on another clock, $inverted inverting links$spare_text, last [expr {$last eq {} ? {none} : [$last getName]}]"
+  set logic_link_text [expr {$logic_links ? ", $logic_links through logic held open in shift" : ""}]
+  result scan:chain$chain $ok "$length flops on $clock, [expr {$end eq {} ? {no path to scan_out} : {ends at scan_out}}], $wrong_clock on another clock, $inverted inverting links$logic_link_text$spare_text, last [expr {$last eq {} ? {none} : [$last getName]}]"
 }
 result scan:coverage [expr {[dict size $on_chain] == [llength $flops]}] "[dict size $on_chain] of [llength $flops] scan flops on a chain"
+
+# used spare flops among the scan flops: scan enable on scan_en, on a chain of their own clock
+if {$reads_used_spares} {
+  set used_flops {}
+  set used_scan_faults {}
+  foreach inst $flops {
+    if {![dict exists $used_spares [$inst getName]]} continue
+    lappend used_flops $inst
+    if {[enable_route [[$inst findITerm SCE] getNet]] eq ""} {
+      lappend used_scan_faults "[$inst getName] SCE not on scan_en"
+    }
+    if {![dict exists $on_chain $inst]} {
+      lappend used_scan_faults "[$inst getName] on no chain"
+      continue
+    }
+    set chain [dict get $on_chain $inst]
+    set clock [expr {$chain == $ring_chain ? "clk_ring" : "clk"}]
+    if {[driver_port [[$inst findITerm CLK] getNet]] ne $clock} {
+      lappend used_scan_faults "[$inst getName] on chain $chain, clocked from another port than $clock"
+    }
+  }
+  result scan:used_spares [expr {[llength $used_scan_faults] == 0}] \
+    "[llength $used_flops] used spare flops judged as scan flops, [llength $used_scan_faults] faults"
+  foreach text $used_scan_faults {
+    puts "  $text"
+  }
+}
 
 # spare groups: named spare_<column>_<row>_<member>, every input on a tie of the group, every output open
 proc spare_fault {rule text} {
@@ -591,11 +862,62 @@ proc output_open {iterm} {
   expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}
 }
 
+# A used spare is off its group's ties and drives a load. A used flop has every pin off the ties, its clock
+# from a clock port and its reset from a net that resets other flops. A used gate may keep some inputs
+# tied, but not all.
+proc check_used {inst flop group ties} {
+  global reset_nets
+  set name [$inst getName]
+  set tied {}
+  set inputs 0
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      lappend outputs $iterm
+      continue
+    }
+    incr inputs
+    if {$net eq "NULL"} {
+      spare_fault used "$name [$mterm getName] on no net"
+    } elseif {[dict exists $ties [$net getName]]} {
+      lappend tied [$mterm getName]
+    }
+  }
+  if {($flop && [llength $tied]) || [llength $tied] == $inputs} {
+    spare_fault used "$name still tied: [join $tied {, }] on the ties of group $group"
+    return
+  }
+  foreach iterm $outputs {
+    if {[output_open $iterm]} { spare_fault used "$name [[$iterm getMTerm] getName] open" }
+  }
+  if {!$flop} return
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL" || [driver_port $clock] ni {clk clk_ring}} {
+    spare_fault used "$name CLK on [expr {$clock eq {NULL} ? {no net} : "net [$clock getName]"}], which no clock port drives"
+  }
+  set reset [[$inst findITerm RESET_B] getNet]
+  if {$reset eq "NULL" || ![dict exists $reset_nets [$reset getName]]} {
+    spare_fault used "$name RESET_B on [expr {$reset eq {NULL} ? {no net} : "net [$reset getName]"}], which resets no other flop"
+  }
+}
+
 if {![llength $spare_group_range]} {
   result spares:none [expr {[llength $spares] == 0 && [llength $spare_cells] == 0}] \
     "$configuration has no spare cells: [llength $spares] spare_* cells placed, spare_cells setting [expr {[llength $spare_cells] ? {not empty} : {empty}}]"
 } else {
   set spare_faults [dict create]
+  foreach text $used_faults {
+    spare_fault used $text
+  }
+  set reset_nets [dict create]
+  foreach inst $flops {
+    if {[string match spare_* [$inst getName]]} continue
+    set reset [$inst findITerm RESET_B]
+    if {$reset ne "NULL" && [$reset getNet] ne "NULL"} { dict set reset_nets [[$reset getNet] getName] 1 }
+  }
   set groups [dict create]
   foreach inst $spares {
     if {[regexp {^spare_([0-9]+)_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> column row member]} {
@@ -646,6 +968,10 @@ if {![llength $spare_group_range]} {
     dict for {member inst} $members {
       if {[regexp {^tie(lo|hi)[0-9]+$} $member]} continue
       set flop [string match flop* $member]
+      if {[dict exists $used_spares [$inst getName]]} {
+        check_used $inst $flop $group $ties
+        continue
+      }
       incr flop_count $flop
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
@@ -719,6 +1045,10 @@ if {![llength $spare_group_range]} {
   spare_result outputs "$outputs outputs of spare cells open"
   spare_result ties "$tie_nets tie nets with at most $spare_tie_loads loads each, all in their own group"
   spare_result chains "[dict size $spares_on_chain] spare flops reached by a scan chain walk"
+  if {$reads_used_spares} {
+    set used_flop_count [dict size [dict filter $used_spares key *_flop*]]
+    spare_result used "[dict size $used_spares] used spares judged as logic, $used_flop_count of them flops"
+  }
   result spares:distance [expr {[lindex $worst 0] <= $spare_reach}] \
     [format "largest distance from the standard-cell area to a group %.2f um at (%.1f, %.1f) um, at most %.0f um" {*}$worst $spare_reach]
 }

@@ -19,6 +19,7 @@ TARGETS = {
     "cck_rsse": RELEASE_1_1,
     "cck_rsse_eco": RELEASE_1_1,
     "cck_rsse_compact": RELEASE_1_1,
+    "cck_rsse_compact_eco": RELEASE_1_1,
 }
 
 if configuration not in TARGETS:

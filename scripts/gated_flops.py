@@ -2,6 +2,8 @@ import re
 import sys
 from collections import Counter
 
+from used_spares import read_used_spares
+
 GATE_CELL = "sg13g2_slgcp_1"
 GATE_OUTPUT = "GCLK"
 SPARE_PREFIX = "spare_"
@@ -74,8 +76,15 @@ def net_name(text):
 
 # Each flop's clock is traced back through buffers and inverters. It is gated when the trace ends at a
 # clock gate's output, and ungated when it ends at a port or at any other cell. Spare flops, found by
-# name, are counted apart, and each one's clock must end at a tie-low cell.
-def main(liberty_path, netlist_path, top):
+# name, are counted apart, and each one's clock must end at a tie-low cell. Spare flops in the list of
+# used spares count as flops instead, and none of their clocks may end at a tie-low cell.
+def main(liberty_path, netlist_path, top, used_path=None):
+    used = {}
+    if used_path is not None:
+        try:
+            used = read_used_spares(used_path)
+        except ValueError as error:
+            fail(str(error))
     classes = read_liberty(liberty_path)
     text = open(netlist_path).read()
     start = re.search(rf"^module\s+{re.escape(top)}\b", text, re.MULTILINE)
@@ -88,16 +97,19 @@ def main(liberty_path, netlist_path, top):
     drivers = {}
     flops = []
     spares = []
+    spare_cells = {}
     gates = 0
     for cell, name, connections in INSTANCE.findall(body):
         if cell in ("module", "input", "output", "wire", "inout"):
             continue
         pins = {pin: net_name(net) for pin, net in CONNECTION.findall(connections)}
         kind = classes.get(cell, (None, None))
+        if net_name(name).startswith(SPARE_PREFIX):
+            spare_cells[net_name(name)] = cell
         if kind[0] == "flop":
             if kind[1] not in pins:
                 fail(f"flop {name} has no clock connection")
-            if net_name(name).startswith(SPARE_PREFIX):
+            if net_name(name).startswith(SPARE_PREFIX) and net_name(name) not in used:
                 spares.append((net_name(name), pins[kind[1]]))
             else:
                 flops.append((net_name(name), pins[kind[1]]))
@@ -118,6 +130,10 @@ def main(liberty_path, netlist_path, top):
                     drivers[pins[pin]] = ("other", cell)
     if not flops:
         fail("no flops found in the netlist")
+    for name, (cell, *_) in used.items():
+        if spare_cells.get(name) != cell:
+            fail(f"used spare {name} is listed as {cell}, the netlist has {spare_cells.get(name, 'no such cell')}")
+    used_flops = [(name, net) for name, net in flops if name in used]
 
     inputs = set()
     for declaration in re.findall(r"^\s*input\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", body, re.MULTILINE):
@@ -143,6 +159,9 @@ def main(liberty_path, netlist_path, top):
             untied.append(f"{name} from {origin}")
     if untied:
         fail(f"{len(untied)} spare flops have a clock that no tie-low cell drives: {', '.join(untied[:5])}")
+    still_tied = [name for name, net in used_flops if clock_origin(net)[0] == "tie_low"]
+    if still_tied:
+        fail(f"{len(still_tied)} used spare flops have their clock still tied low: {', '.join(still_tied[:5])}")
 
     gated = 0
     ungated = Counter()
@@ -160,9 +179,11 @@ def main(liberty_path, netlist_path, top):
     for group, count in sorted(ungated.items(), key=lambda item: -item[1]):
         print(f"ungated {count} {group}")
     print(f"spare flops {len(spares)}")
+    if used_path is not None:
+        print(f"used spare flops {len(used_flops)}")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        fail("usage: gated_flops.py CELLS.lib NETLIST.v TOP")
+    if len(sys.argv) not in (4, 5):
+        fail("usage: gated_flops.py CELLS.lib NETLIST.v TOP [USED_SPARES]")
     main(*sys.argv[1:])

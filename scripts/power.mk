@@ -42,17 +42,17 @@ $(POWER)/%.power.txt: $(POWER)/%.vcd $(POWER_NETLIST) $(POWER_SPEF) scripts/powe
 
 $(POWER)/gated_flops.txt: $(POWER_NETLIST) $(CELL_LIBERTY) scripts/gated_flops.py
 	mkdir -p $(@D)
-	python3 scripts/gated_flops.py $(CELL_LIBERTY) $(POWER_NETLIST) $(TOP) > $@
+	python3 scripts/gated_flops.py $(CELL_LIBERTY) $(POWER_NETLIST) $(TOP) $(USED_SPARES_ARGUMENT) > $@
 
 $(POWER)/power_raw.txt: $(foreach workload,$(POWER_WORKLOADS),$(POWER)/$(workload).power.txt) $(POWER)/gated_flops.txt
 	cat $^ > $@
 
-# no spare cell of the derivative changes state in the full workload
+# no spare cell of the derivative changes state in the full workload, apart from those that its change used
 $(POWER)/spare_activity.txt: $(POWER)/full.vcd scripts/spare_activity.py
-	python3 scripts/spare_activity.py $< 1000 > $@ || (cat $@; rm $@; false)
+	python3 scripts/spare_activity.py $< 1000 $(USED_SPARES_ARGUMENT) > $@ || (cat $@; rm $@; false)
 	cat $@
 
-ifeq ($(CONFIG),cck_rsse_compact)
+ifneq ($(filter cck_rsse_compact cck_rsse_compact_eco,$(CONFIG)),)
 power: $(POWER)/spare_activity.txt
 endif
 

@@ -24,7 +24,7 @@ ORIGIN = re.compile(r"^(\w+)\s+(\d+)$")
 TABLE_TEXT = re.compile(rf"^(Group\s+Internal\s+Switching\s+Leakage\s+Total|Power\s+Power\s+Power\s+Power \(Watts\)|-+|(?:{NUMBER}%\s*)+"
                         r"|Annotated \d+ pin activities\.)$")
 GATE = re.compile(r"^gate cell (\w+) instances (\d+)$")
-COUNT = re.compile(r"^(flops|gated|spare flops) (\d+)$")
+COUNT = re.compile(r"^(flops|gated|spare flops|used spare flops) (\d+)$")
 UNGATED = re.compile(r"^ungated (\d+) (.+)$")
 
 
@@ -163,6 +163,8 @@ def judge(raw_path, period_ns):
     for count, group in gating["ungated"]:
         lines.append(f"  ungated {count:5} {group}")
     lines.append(f"{gating['spare flops']} spare flops, whose clocks are tied low, are not counted.")
+    if "used spare flops" in gating:
+        lines.append(f"{gating['used spare flops']} used spare flops are counted with the flops.")
     lines += ["", f"power: {'FAIL ' + ', '.join(failures) if failures else 'PASS'}"]
     return lines, not failures
 

@@ -19,7 +19,7 @@ $(SIM)/$(SCAN_STAGE).v: $(BUILD)/$(SCAN_STAGE).odb scripts/write_netlist.tcl
 
 # chain lengths, traced from each scan_out back to its scan_in
 $(SIM)/scan_chains.svh: $(SIM)/$(SCAN_STAGE).v scripts/scan_chains.py
-	python3 scripts/scan_chains.py $< $(SCAN_CHAINS) > $@ 2> $(SIM)/scan_chains.txt || (cat $(SIM)/scan_chains.txt; false)
+	python3 scripts/scan_chains.py $< $(SCAN_CHAINS) $(USED_SPARES_ARGUMENT) > $@ 2> $(SIM)/scan_chains.txt || (cat $(SIM)/scan_chains.txt; false)
 
 # scan shift through every chain, from an unknown state
 SHIFT_SOURCES = $(TB)/scan_shift_tb.sv $(SRAM_MODELS)

@@ -1,11 +1,36 @@
 import sys
 
+from used_spares import read_used_spares
+
 PREFIX = "spare_"
 
+if len(sys.argv) not in (3, 4):
+    print("usage: spare_activity.py VCD EXPECTED [USED_SPARES]", file=sys.stderr)
+    sys.exit(2)
 vcd_path, expected = sys.argv[1], int(sys.argv[2])
+used = {}
+if len(sys.argv) == 4:
+    try:
+        used = read_used_spares(sys.argv[3])
+    except ValueError as error:
+        print(f"spare activity: FAIL, {error}")
+        sys.exit(1)
 
-# the variables of the spare cells and of their tie nets, by identifier
+
+# the used spare that a variable belongs to, by the first name on its path that starts like a spare's,
+# which may be a net named after the cell
+def used_owner(path):
+    first = next(name for name in path if name.startswith(PREFIX))
+    for cell in used:
+        if first == cell or first.startswith(cell + "_"):
+            return cell
+    return None
+
+
+# the variables of the spare cells and of their tie nets, by identifier. Those that only used spares have
+# are logic, and one that an unused spare shares with a used one stays a spare's.
 spare_codes = {}
+used_codes = {}
 scopes = []
 changes = {}
 in_header = True
@@ -29,8 +54,13 @@ with open(vcd_path) as vcd:
                 scopes.pop()
             elif words[0] == "$var":
                 name = words[4].lstrip("\\")
-                if name.startswith(PREFIX) or any(scope.lstrip("\\").startswith(PREFIX) for scope in scopes):
-                    spare_codes.setdefault(words[3], f"{'.'.join(scopes[1:])}.{name}".lstrip("."))
+                path = [scope.lstrip("\\") for scope in scopes] + [name]
+                if any(part.startswith(PREFIX) for part in path):
+                    owner = used_owner(path)
+                    if owner is None:
+                        spare_codes.setdefault(words[3], f"{'.'.join(scopes[1:])}.{name}".lstrip("."))
+                    else:
+                        used_codes.setdefault(words[3], owner)
             elif words[0] == "$enddefinitions":
                 in_header = False
             continue
@@ -54,8 +84,21 @@ with open(vcd_path) as vcd:
 if in_header:
     print(f"spare activity: FAIL, {vcd_path} has no end of its definitions")
     sys.exit(1)
+
+# every used spare shows in the dump, and its signals lower the count expected of the others
+if used:
+    silent = sorted(set(used) - set(used_codes.values()))
+    if silent:
+        print(f"spare activity: FAIL, {len(silent)} used spares have no signal in {vcd_path}, such as {silent[0]}")
+        sys.exit(1)
+    used_codes = {code: owner for code, owner in used_codes.items() if code not in spare_codes}
+    expected -= len(used_codes)
+    unused = "unused "
+    used_text = f", {len(used_codes)} signals of {len(used)} used spare cells judged as logic"
+else:
+    unused = used_text = ""
 if len(spare_codes) < expected:
-    print(f"spare activity: FAIL, {len(spare_codes)} signals of spare cells in {vcd_path}, at least {expected} expected")
+    print(f"spare activity: FAIL, {len(spare_codes)} signals of {unused}spare cells in {vcd_path}, at least {expected} expected{used_text}")
     sys.exit(1)
 
 # the first value of each signal sets it; any later, different value is a change
@@ -67,6 +110,6 @@ for code, values in changes.items():
 if toggles:
     for code, times in sorted(toggles.items(), key=lambda item: spare_codes[item[0]])[:10]:
         print(f"  {spare_codes[code]} changes {len(times)} times, first at {times[0]}")
-    print(f"spare activity: FAIL, {len(toggles)} of {len(spare_codes)} signals of spare cells change in the window")
+    print(f"spare activity: FAIL, {len(toggles)} of {len(spare_codes)} signals of {unused}spare cells change in the window{used_text}")
     sys.exit(1)
-print(f"spare activity: PASS, none of {len(spare_codes)} signals of spare cells changes in the window")
+print(f"spare activity: PASS, none of {len(spare_codes)} signals of {unused}spare cells changes in the window{used_text}")
