@@ -13,6 +13,14 @@ include tools/tools.mk
 
 export THREADS TOP SDC BUILD CONFIG
 
+# The own checks of the metal-only change on the derivative judge the spares that its stage used as logic,
+# from the list that the stage writes. They fail without it.
+ifeq ($(CONFIG),cck_rsse_compact_eco)
+USED_SPARES ?= $(BUILD)/reports/eco_spares.txt
+USED_SPARES_ARGUMENT = "$(USED_SPARES)"
+export USED_SPARES
+endif
+
 .PHONY: all ci synth units floorplan place cts route eco pictures clock-tree clock-tree-case check-floorplan check-floorplan-case early equivalence equivalence-case clean
 .DELETE_ON_ERROR:
 
@@ -121,13 +129,13 @@ clock-tree-case: tests/cases/clock_tree_deep.txt tests/cases/pending_release_row
 check-floorplan: $(BUILD)/3_3_place.odb
 	DEF=$(basename $<).def $(floorplan_check) scripts/check_floorplan.tcl
 
-# the check must fail on a pair whose lower macro is not mirrored, and on the derivative also on a 1.6:1
-# outline of its area and on a spare flop put on a scan chain
+# the check must fail on a pair whose lower macro is not mirrored, and on the derivative and its change also
+# on a 1.6:1 outline of its area and on a spare flop put on a scan chain
 check-floorplan-case: $(BUILD)/3_3_place.odb tests/cases/floorplan_unmirrored_macro.sed tests/cases/floorplan_wide_outline.sed tests/cases/floorplan_spare_on_chain.sed
 	sed -f tests/cases/floorplan_unmirrored_macro.sed $(basename $<).def > $(BUILD)/case_unmirrored.def
 	! DEF=$(BUILD)/case_unmirrored.def $(floorplan_check) scripts/check_floorplan.tcl > $(BUILD)/case_unmirrored.log
 	grep "^FAIL macro:lane0:orientation" $(BUILD)/case_unmirrored.log
-ifeq ($(CONFIG),cck_rsse_compact)
+ifneq ($(filter cck_rsse_compact cck_rsse_compact_eco,$(CONFIG)),)
 	sed -f tests/cases/floorplan_wide_outline.sed $(basename $<).def > $(BUILD)/case_wide_outline.def
 	! DEF=$(BUILD)/case_wide_outline.def $(floorplan_check) scripts/check_floorplan.tcl > $(BUILD)/case_wide_outline.log
 	grep "^FAIL outline:width: die width 2698.56 um" $(BUILD)/case_wide_outline.log
@@ -145,8 +153,10 @@ early: $(BUILD)/3_3_place.odb
 # equivalence of the last layout's netlist to the source, in functional mode
 LAST_DB := $(BUILD)/6_eco.odb
 LAST_NETLIST := $(basename $(LAST_DB)).v
-EQUIVALENCE := HINTS=$(BUILD)/synth/hints TOP=$(TOP) RTL_FILES="$(RTL_FILES)" MACROS="$(MACROS)" \
-  CLOCKS="$(shell jq -r '.clocks[].port' $(DESIGN))" CONSTANTS="scan_en=0 test_mode=0" SCAN_OUTPUTS=scan_out BUDGET_S=300
+EQUIVALENCE_HINTS ?= $(BUILD)/synth/hints
+EQUIVALENCE_BUDGET_S ?= 300
+EQUIVALENCE := HINTS=$(EQUIVALENCE_HINTS) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" MACROS="$(MACROS)" \
+  CLOCKS="$(shell jq -r '.clocks[].port' $(DESIGN))" CONSTANTS="scan_en=0 test_mode=0" SCAN_OUTPUTS=scan_out BUDGET_S=$(EQUIVALENCE_BUDGET_S)
 
 $(LAST_NETLIST): $(LAST_DB) scripts/write_netlist.tcl
 	INPUT_DB=$< NETLIST=$@ $(call layout,$(BUILD)/netlist) scripts/write_netlist.tcl > /dev/null || (tail -30 $(BUILD)/netlist.log; false)
@@ -178,6 +188,7 @@ include scripts/sim.mk
 include scripts/views.mk
 include scripts/power.mk
 include scripts/compact.mk
+include scripts/compact_eco.mk
 
 clean:
 	rm -rf $(BUILD)

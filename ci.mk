@@ -3,14 +3,15 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: ci ci-release model-test cases-current function goals slack slack-case
 
 # every landing: release 1.1 and its change as far as their checks go, and beside them the derivative's
-# layout through routing with its own checks, each in a build folder and at a thread count of its own
+# layout through routing with its own checks and then its metal-only change, each in a build folder and at a
+# thread count of its own
 ci: eco-sources
 	mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) compact-ci > $(SIGNOFF_OUT)/compact_ci.log 2>&1 & compact=$$!; \
+	$(MAKE) compact-ci compact-eco-ci > $(SIGNOFF_OUT)/compact_ci.log 2>&1 & compact=$$!; \
 	  $(MAKE) ci-release; release=$$?; \
 	  wait $$compact; derivative=$$?; \
 	  echo "derivative's checks:"; cat $(SIGNOFF_OUT)/compact_ci.log; \
-	  echo "release 1.1 and 1.2: exit $$release, derivative: exit $$derivative"; \
+	  echo "release 1.1 and 1.2: exit $$release, derivative and its change: exit $$derivative"; \
 	  test $$release -eq 0 -a $$derivative -eq 0
 
 ci-release: model-test cases-current function x-check x-check-case gating gating-case all goals check-floorplan-case clock-tree-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power power-case early \
@@ -51,12 +52,13 @@ slack-case: tests/cases/slack_negative.rpt tests/cases/slack_negative_zero.rpt t
 	! python3 scripts/check_slack.py cck_rsse_compact tests/cases/slack_negative.rpt tests/cases/pending_release_rows.txt routed_slack_func > $(BUILD)/slack_case.txt
 	grep "^FAIL cck_rsse_compact.routed_slack_func: .*, not listed" $(BUILD)/slack_case.txt
 
-# outside CI: every stage of release 1.1 and of the change from the sources, both whole sign-off runs
-# and the project's own checks on both
+# outside CI: every stage of releases 1.1 to 1.4 from the sources, the four whole sign-off runs and the
+# project's own checks on each
 .PHONY: signoff signoff-base
 signoff: signoff-base eco-checks
 	signoff run $(ECO_CONFIG) -D build=$(ECO_BUILD) --out $(SIGNOFF_OUT)/eco_full
 	$(MAKE) signoff-compact
+	$(MAKE) signoff-compact-eco
 
 signoff-base: all slack scan-shift x-check gating equivalence views power clock-tree
 	signoff run signoff/$(CONFIG).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/full
