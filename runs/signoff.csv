@@ -33,6 +33,23 @@ cck_rsse_compact,setup_slack_ns,0.176786
 cck_rsse_compact,synth_cells,128112
 cck_rsse_compact,timed_endpoints,70151
 cck_rsse_compact,wire_length_um,1.01388e+07
+cck_rsse_compact_eco,bench_decision_offset_cycles,1850
+cck_rsse_compact_eco,bench_recursion_cycles,44
+cck_rsse_compact_eco,bench_symbol_cycles,109
+cck_rsse_compact_eco,cell_area_um2,2.47765e+06
+cck_rsse_compact_eco,core_area_um2,4.45775e+06
+cck_rsse_compact_eco,decision_offset_spread,0
+cck_rsse_compact_eco,die_area_um2,4.55169e+06
+cck_rsse_compact_eco,excepted_endpoints,1932
+cck_rsse_compact_eco,exceptions,10
+cck_rsse_compact_eco,hold_slack_ns,0.102543
+cck_rsse_compact_eco,max_delays_ns,6
+cck_rsse_compact_eco,period_ns,6.666
+cck_rsse_compact_eco,power_mw,60.418
+cck_rsse_compact_eco,setup_slack_ns,0.176499
+cck_rsse_compact_eco,synth_cells,127982
+cck_rsse_compact_eco,timed_endpoints,70164
+cck_rsse_compact_eco,wire_length_um,1.01435e+07
 cck_rsse_eco,bench_decision_offset_cycles,1850
 cck_rsse_eco,bench_recursion_cycles,44
 cck_rsse_eco,bench_symbol_cycles,109
