@@ -587,3 +587,115 @@ derivative's configuration ``cck_rsse_compact`` in its own build.
      - Section Compact derivative, with the closure run's rows (4,403 by
        558), grid pitch (217.36 um), channel (62.66 um) and routed density
        (64.3%).
+
+Release 1.4 change
+==================
+
+The plan of the late clear as a metal-only change on the derivative
+(*cck_rsse specification*, section Late clear) was reviewed against the
+requirements and the block as built, by working cases through it. G1 to G4
+were found on the first plan, and H1 to H3 on the written specification and
+interface before the stage was built. The checks and runs named below are
+those of the configuration ``cck_rsse_compact_eco`` in its own build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - A pulse register on a gated ``clk`` leaf was to clear ``late`` in the
+       cycle after the accept. The configuration gate opens only at an
+       accept, so the register loads 1 and holds it until the next update.
+       As it also opens the traceback's gate, ``unit_clk`` then runs at idle
+       and every edge clears ``late`` again, so a late symbol shows for one
+       cycle and reaches the ring only if no handshake is open.
+     - high
+     - No pulse register. The accept and the shadow's bit feed ``late``'s
+       next state and the traceback gate's enable for the accept cycle alone,
+       so ``late`` clears at the edge at which the other fields take effect,
+       and a late release in that cycle still sets it.
+     - Bench: clear at idle and a late symbol long after it read as 1, clear
+       in traffic, set wins in the accept cycle (runs ``pacing`` and
+       ``ring``). Gated-clock check: the traceback's gate gives one edge for
+       a clear at idle and none after it (``make gating``).
+   * - G2
+     - The held gate's ``clk_ring`` leaf carries eight sinks after release
+       1.2, the fanout limit, so the held bit as a ninth sink breaks it. The
+       held bit also samples ring bit 7 at the edge at which the update
+       clears it, a hold path that bits 6:0 never had.
+     - medium
+     - A new sink joins only a leaf with room. The held bit is loaded in the
+       ring's block on a leaf of the ring gate, with a spare multiplexer as
+       its load enable, and ring bit 7 moves to that leaf. The hold path is
+       timed at the fast corner like any other.
+     - Sign-off's electrical check (fanout) and hold at the fast corner on
+       the change's layout. Frozen check with the new and moved sinks
+       listed.
+   * - G3
+     - The start was release 1.3 as make rebuilds it, and the mask list came
+       from comparing that rebuild with release 1.4. A rebuild after a tool
+       update or at another thread count places cells apart from the base
+       masks already made, and the comparison would still list only metal.
+     - high
+     - Per-layer digests of release 1.3's GDS shapes are committed with their
+       generator. The stage stops unless the rebuilt start matches them on
+       every layer, and the mask list compares release 1.4 with the digests.
+     - Digest comparison of the rebuilt start, and its bad input, a start
+       with the register ``late`` moved by one site, failing
+       (``make digests-case``). Mask list of the hand-off from the change's
+       GDS.
+   * - G4
+     - The settings, the floorplan check, the clock-tree check and make's
+       spare cases switch on the name ``cck_rsse_compact`` and stop on any
+       other, so ``cck_rsse_compact_eco`` cannot run, and running under the
+       derivative's name would file the change's figures under release
+       1.3's pending rows.
+     - low
+     - The new name is admitted beside the derivative's in those switches,
+       with pending rows of its own.
+     - Own checks of ``cck_rsse_compact_eco`` with their rows. Release 1.3
+       rebuilt after the edit matches its digests on every layer.
+   * - H1
+     - The specification's section on the metal-only implementation was
+       empty. Ring bit 7 sits behind the shift-only gate of bits 7:4, and a
+       clear at an update needs it clocked then, so its clock pin must move,
+       which the frozen table excepts, while the text said that no clock
+       gate was added. The spares, leaves, chains, digests and name switches
+       were not given.
+     - medium
+     - The section gives the start and its digests, the spares used by
+       group, the leaves and their sinks, the chains and the route.
+     - Section Late clear, Metal-only implementation, against the stage's
+       list of used spares and the frozen check.
+   * - H2
+     - The interface said that a later update carries ``late_clr`` at 0
+       unless 16 shifts came between. After ``k`` shifts bit 7 holds the
+       former bit ``7 + k``, for ``k`` up to 8 a status bit. An update after
+       8 shifts that follows a clear which read ``late`` at 1 clears ``late``
+       again before any read.
+     - low
+     - The interface gives bit 7 after ``k`` shifts and asks for a whole
+       16-bit word before every update.
+     - Interface, section Requests that meet.
+   * - H3
+     - The firmware sequence was said to lose no report. With ``rst_n``
+       between the read and the clear, the reset clears ``late``, a later
+       late symbol sets it, and the clear removes it unreported. A read
+       within 8 ``clk_ring`` edges of the release can still show the status
+       from before the reset.
+     - low
+     - The interface states the sequence for no core reset between its two
+       updates, and starts it again 8 ``clk_ring`` edges after a release.
+     - Interface, section Clearing late. Reset runs of the bench put
+       ``rst_n`` and ``rst_ring_n`` in a clear's crossing.
+
+The review also recomputed the unreported window by simulation of the ring
+alone. The worst case that it found, 41 ``clk`` edges with every synchronizer
+at its first edge and 54 with every one late, lies within the stated 45 and 59,
+so the stated figure is a bound and not the exact worst case, which is
+``8P + 7T``.

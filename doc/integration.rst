@@ -166,6 +166,75 @@ as in release 1.2, and every budget is met in the derivative's sign-off run.
 A chip that moves from release 1.2 to the derivative must time its paths to
 ``tent_``, ``chip_ready`` and the ring again with these models.
 
+Release 1.4 change for the chip
+===============================
+
+Release 1.4 is the derivative of release 1.3 with one change made in metal
+alone on its routed layout, so that the second chip's firmware can clear the
+sticky status bit ``late`` without ``rst_n``. The base masks of release 1.3
+stay as they are. ``make compact-eco`` (or ``make signoff``) writes its views
+into ``build/compact_eco/views`` from the change's database, in the same form
+as release 1.3's. The figures below come from the change's stage and its
+sign-off run (run record *Release 1.4 change*).
+
+==========================  ==================================================
+item                        change from release 1.3
+==========================  ==================================================
+ring bit 7                  Now ``late_clr``. An update with bit 7 at 1 clears
+                            ``late`` at the edge at which the core takes the
+                            other fields, and every update leaves 0 in bit 7,
+                            so bit 7 reads back 0. A late symbol at the
+                            clear's edge sets ``late`` again.
+masks                       Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+                            Metal4 are made again. Every other layer,
+                            Metal5, Via4, TopVia1 and TopMetal1 among them,
+                            equals release 1.3's on its digest.
+pins, outline, abstract     None. The pins, the outline and the cells are
+                            release 1.3's.
+supplies, SRAMs             None.
+spare cells                 16 cells of five groups used, listed below; the
+                            other 1,514 stay spare.
+scan                        17 chains. Chain 16 on ``clk_ring`` gains the held
+                            ``late_clr`` and a ``clk`` chain gains the core's
+                            copy.
+==========================  ==================================================
+
+Firmware
+--------
+
+The firmware keeps reading the status as before: an update, then 16 shifts,
+with bit 7 at 0 in the bits shifted in. Only when ``late`` read 1 does it clear
+it: 16 shifts that carry the configuration in bits 6:0 and 1 in bit 7, then an
+update. The clear acts 6 or 7 ``clk`` cycles after that update's
+``clk_ring`` edge. A symbol that leaves late after the read's copy and before
+the clear is not reported by itself, at most 59 ``clk`` cycles, but the
+sequence clears only a ``late`` that already read 1, so no report is lost. The
+next read's update must come at least 10 ``clk_ring`` edges after the clear's
+update, and after ``rst_n`` the sequence starts again with a read at least 8
+``clk_ring`` edges after the release. The cck_rsse interface, sections
+Clearing late and Late clear to the core, gives the cycles and each reset.
+
+Spares used and left
+--------------------
+
+===================  =============================  ========================================
+group                cells used                     function
+===================  =============================  ========================================
+``spare_4_1``        flop0, mux, nor0, inv0,        held ``late_clr`` and its load, ring
+                     nand0, inv1, buf               bit 7's load at an update, the clear's
+                                                    second buffer
+``spare_3_2``        flop0                          the core's copy of ``late_clr``
+``spare_3_1``        nand0, buf                     the clear and its first buffer
+``spare_5_1``        inv0, nand0, buf               the traceback gate's test enable, the
+                                                    clear toward ``late``
+``spare_6_0``        a21oi, inv1, nor0              ``late``'s next state
+===================  =============================  ========================================
+
+Each used cell keeps its name and place, and the stage lists them in
+``build/compact_eco/reports/eco_spares.txt``. The other 85 groups are whole,
+and the five used ones keep their remaining cells, so 1,514 spare cells stay
+for later fixes, with their inputs tied and their outputs open.
+
 Views
 =====
 

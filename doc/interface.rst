@@ -395,15 +395,18 @@ does one of the following.
      - Shift. Bit 15 takes ``ring_din`` and bit ``i`` takes bit ``i + 1``.
    * - 0
      - 1
-     - Update. The held configuration takes bits 6:0 (5:0 in release 1.1), and
-       bits 15:8 take the ring's copy of the status.
+     - Update. The held configuration takes bits 7:0 (6:0 in releases 1.2 and
+       1.3, 5:0 in release 1.1), bit 7 takes 0 (release 1.4), and bits 15:8
+       take the ring's copy of the status.
    * - 0
      - 0
      - None.
 
 ``ring_dout`` always shows bit 0. Bits therefore leave in the order 0 to 15, and
 after 16 shifts the first bit shifted in sits in bit 0. An update leaves bits
-7:0 as they are, so it applies again whatever configuration the register holds. Bits 7:0 shifted out are the bits last
+6:0 as they are, so it applies again whatever configuration the register holds.
+From release 1.4 it sets bit 7 to 0, so an update repeated without new shifts
+clears nothing, and bit 7 reads back 0 after any update. Bits 6:0 shifted out are the bits last
 shifted in. They are neither the held configuration nor the values of a packet
 in progress, so bit 6 read back shows the core's ``tent_off`` only if an update
 followed the last shift.
@@ -412,6 +415,7 @@ To write a configuration, 16 bits are shifted in with ``rate`` first, then an
 update is given. To read the status, an update is given and 16 bits are
 shifted out. Bit 0 is on ``ring_dout`` before the first shift and bit ``i``
 after the ``i``-th. A read and a write combine as update, 16 shifts, update.
+Section Clearing late gives the sequence that clears ``late``.
 
 Fields
 ------
@@ -425,18 +429,49 @@ bits   field         reset  function
 6      ``tent_off``  0      1: a packet that starts while the core holds 1
                             gives no ``tent_valid`` pulse (release 1.2;
                             spare in release 1.1)
-7      spare         0      returned, no held copy and no function
+7      ``late_clr``  0      1: the update clears ``late`` when the core takes
+                            its values (release 1.4; spare up to release
+                            1.3). The update leaves 0 in the ring bit.
 14:8   ``packets``   0      status: packets ended with at least one complete
                             symbol since ``rst_n``, modulo 128
 15     ``late``      0      status: a symbol has left after its due cycle
-                            ``L(n) + 1850`` since ``rst_n``
+                            ``L(n) + 1850`` since ``rst_n`` or the last clear
 =====  ============  =====  ==================================================
 
 Firmware written for release 1.1 must write 0 to bit 6, since a 1 there now
-stops the tentative decisions. ``rst_ring_n`` sets the shift register and the held configuration to the reset
-values. Bits 15:8 shifted in have no effect, because the next update overwrites
-them. The meaning of ``in_shift`` and ``amp_exp`` is given in the cck_rsse
-specification, section Arithmetic.
+stops the tentative decisions. Firmware written for an earlier release must
+write 0 to bit 7, since a 1 there now clears ``late``. ``rst_ring_n`` sets the
+shift register and the held configuration to the reset values, so ring bit 7
+and the held ``late_clr`` are 0 after it. Bits 15:8 shifted in have no effect,
+because the next update overwrites them. The meaning of ``in_shift`` and
+``amp_exp`` is given in the cck_rsse specification, section Arithmetic.
+
+Clearing late
+-------------
+
+``late`` is sticky. From release 1.4 the firmware can clear it between
+measurement intervals through ``late_clr``, without ``rst_n`` and without
+disturbing a packet. The following sequence loses no report.
+
+1. Read. Give an update, then shift 16 bits out while shifting in the current
+   configuration in bits 6:0 and 0 in bit 7. ``late`` is bit 15, the last bit
+   out.
+2. Clear, only when ``late`` read 1. Shift in 16 bits with the current
+   configuration in bits 6:0 and 1 in bit 7, then give an update. The
+   configuration fields take the values that they already hold, and
+   ``late`` is cleared as section Late clear to the core describes.
+
+``late`` stays 1 in the core from the read's copy up to the clear, so every
+symbol that leaves late before the clear falls in the interval that the read
+reported as late, and every symbol that leaves late at the clear's edge or
+after it sets ``late`` again for the next interval. The next read's update must
+come at least 10 rising edges of ``clk_ring`` after the clear's update, or it
+may still show the ``late`` from before the clear.
+
+Bit 7 must be 0 in the bits that the read shifts in. With a 1 there, the next
+read's update would clear ``late`` whatever that read shows, and a symbol that
+leaves late in the window given in section Late clear to the core would be
+cleared without ever being reported.
 
 Crossing between the clocks
 ===========================
@@ -524,6 +559,68 @@ after the reset, as at any register that samples a value while its reset
 asserts. The ring may then read that value until the first handshake after the
 release.
 
+Late clear to the core
+----------------------
+
+An update with ``late_clr`` at 1 clears ``late`` at the rising edge of ``clk``
+at which the core takes the update's values. With ``U`` the rising edge of
+``clk_ring`` at which the update is taken, as in section Configuration to the
+core, that is the sixth rising edge of ``clk`` after ``U``, or the seventh when
+the update flag's synchronizer takes the flag one edge late. The clear acts
+while a packet is in progress and while the block is idle alike. ``packets``,
+``tent_off``, the rates, the decided bits and every other output are the same
+as without the clear.
+
+A symbol that leaves late sets ``late`` at the rising edge of ``clk`` that
+begins its cycle ``R(n)``. When that edge is the clear's edge, the set wins and
+``late`` stays 1.
+
+The update that carries ``late_clr`` loads the ring's copy of the status into
+bits 15:8 as any update does, so 16 shifts after it show ``late`` as it was
+before the clear. A symbol that leaves late after the core sent that copy and
+before the clear's edge is cleared without being reported. With ``clk`` at
+150 MHz and ``clk_ring`` at 25 MHz, six ``clk`` cycles to a ``clk_ring``
+cycle, only a symbol whose cycle ``R(n)`` begins at one of the last 59 rising
+edges of ``clk`` before the clear's edge can be lost in this way (cck_rsse
+specification, section Late clear (release 1.4)). The sequence of section
+Clearing late clears only a ``late`` that already reads 1, so no report is lost,
+provided that ``rst_n`` does not assert between the read's update and the
+clear's update. A core reset in between clears ``late`` itself, and the clear
+would then remove a late symbol of the traffic after the reset. After ``rst_n``
+the firmware starts again from step 1, with the read's update at least 8
+rising edges of ``clk_ring`` after the release, since an earlier read can
+still show the status from before the reset.
+
+After a clear the ring's copy of the status shows the cleared ``late`` once the
+status handshake has carried it, at the latest 59 ``clk`` cycles after ``U``.
+
+The resets act on a clear as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect on ``late`` and ``late_clr``
+   * - ``rst_n`` alone
+     - ``late`` is 0 from the assertion. Ring bit 7 and the held ``late_clr``
+       are kept. The core captures the held values after the release, and a
+       held ``late_clr`` at 1 clears ``late`` again at the accept. That has no
+       effect, since ``late`` is 0 and no symbol can leave before the accept.
+   * - ``rst_ring_n`` alone
+     - Ring bit 7 and the held ``late_clr`` are 0 from the assertion, and the
+       core recaptures the reset values with ``late_clr`` at 0, so ``late`` is
+       kept. The core sends it to the ring again after the release, as section
+       Status to the ring gives.
+   * - both
+     - ``late``, ring bit 7 and the held ``late_clr`` are 0.
+   * - ``rst_n`` between ``U`` and the clear's edge
+     - The reset clears ``late``, and the capture after the release repeats
+       the clear with no effect.
+   * - ``rst_ring_n`` between ``U`` and the clear's edge
+     - The clear acts at its edge or is cancelled, and the outcome is free. A
+       ring reset asserted after the clear's edge leaves it done.
+
 Resets
 ======
 
@@ -587,6 +684,9 @@ order of the two releases is free.
        cleared, and the first handshake after the release brings it.
      - Lost. The ring's copy is cleared to 0, and the core's status returns
        with the first handshake after the release.
+   * - late clear between ``U`` and its edge
+     - Replaced by the reset, which clears ``late``.
+     - Done or cancelled, and the outcome is free.
 
 Requests that meet
 ==================
@@ -642,6 +742,14 @@ Requests that meet
        newest status with the next handshake.
    * - a status copy and a ring update on one edge
      - The update loads either the previous or the new copy, whole.
+   * - a late symbol and a late clear on one ``clk`` edge
+     - The set wins, and ``late`` stays 1.
+   * - an update with ``late_clr`` at 1 and a later update
+     - The clear acts at its own edge. The later update carries ``late_clr``
+       at 0 when no shift came between. After ``k`` shifts bit 7 holds the
+       former bit ``7 + k``, which for ``k`` up to 8 is a bit of the status
+       that the first update loaded, so the firmware shifts in a whole 16-bit
+       word before every update.
 
 Test mode and scan
 ==================
@@ -677,7 +785,13 @@ Releases
    * - 1.0, 1.1
      - As this document describes, with ring bits 7:6 spare, so every complete
        symbol gives a tentative decision.
-   * - 1.2
+   * - 1.2, 1.3
      - Ring bit 6 is ``tent_off``. A packet whose first tap transfers while the
        core holds ``tent_off`` at 1 gives no ``tent_valid`` pulse, and all other outputs are those of release 1.1. The
-       pins, the other fields and every cycle number are unchanged.
+       pins, the other fields and every cycle number are unchanged. Ring bit 7
+       is spare.
+   * - 1.4
+     - Ring bit 7 is ``late_clr``. An update with bit 7 at 1 clears ``late``
+       when the core takes its values, and every update leaves 0 in bit 7. The
+       pins, the other fields, every other output and every cycle number are
+       those of release 1.2.

@@ -368,8 +368,9 @@ Ring registers
 The ring is a 16-bit shift register on ``clk_ring``. With ``ring_shift`` high it
 shifts by one bit each rising edge, taking ``ring_din`` into bit 15 and giving
 bit 0 on ``ring_dout``. With ``ring_upd`` high and ``ring_shift`` low it copies
-bits 6:0 (5:0 in release 1.1) into the held configuration and loads the status
-into bits 15:8.
+bits 7:0 (6:0 in releases 1.2 and 1.3, 5:0 in release 1.1) into the held
+configuration, sets bit 7 to 0 (release 1.4) and loads the status into bits
+15:8.
 
 =====  ==========  =====  ==================================================
 bits   field       reset  function
@@ -379,10 +380,12 @@ bits   field       reset  function
 5:3    amp_exp     5      main path amplitude exponent ``a``
 6      tent_off    0      1: the packet gives no tentative decision (release
                           1.2; spare in release 1.1)
-7      spare       0      returned, no function
+7      late_clr    0      1: clears ``late`` when the core takes the update
+                          (release 1.4; spare up to release 1.3)
 14:8   packets     0      status: packets ended with at least one symbol,
                           modulo 128
 15     late        0      status: a symbol has left after its due cycle
+                          since ``rst_n`` or the last clear
 =====  ==========  =====  ==================================================
 
 Crossing to the core
@@ -410,7 +413,8 @@ the request. The core synchronizes the acknowledge and changes the holding
 register only when the two flags agree. The ring therefore always holds one
 consistent status, never older than one handshake. A handshake starts whenever
 the status differs from the holding register and no request is open, and once
-after each reset. Both status fields are cleared only by ``rst_n``.
+after each reset. ``packets`` is cleared only by ``rst_n``, and ``late`` by
+``rst_n`` or a late clear (section Late clear (release 1.4)).
 
 The request flag, the acknowledge synchronizer and the holding register are
 cleared by ``rst_ring_n``, through a reset synchronizer of their own on
@@ -1042,3 +1046,255 @@ signoff`` builds release 1.1, the release 1.2 ECO and the derivative. The
 layout tool's results follow its thread count, so the flow runs at six
 threads for the derivative and at eight for release 1.1, and CI runs both
 layouts side by side.
+
+Late clear (release 1.4)
+========================
+
+Release 1.4 lets the second chip's firmware clear the sticky status bit
+``late`` between measurement intervals. Before it only ``rst_n`` cleared the
+bit, and that drops the packet in progress. Ring bit 7 becomes ``late_clr``. An
+update takes it into the held configuration with bits 6:0 and leaves 0 in ring
+bit 7, so an update repeated without new shifts clears nothing and bit 7 reads
+back 0 after any update. The core takes the bit into its shadow register with
+the other fields at a capture. The edge that ends the cycle in which the core
+accepts a capture with ``late_clr`` at 1 clears ``late``, and that is the edge
+at which the other fields take effect. A symbol that leaves late in the same
+cycle sets ``late`` at that edge, and the set wins. ``packets``, ``tent_off``,
+the rates and every other output are those of release 1.2. The *cck_rsse
+interface*, sections Clearing late and Late clear to the core, gives the
+outcome at the ports and the firmware sequence.
+
+The change is made on the derivative's routed layout in metal alone, so its
+logic is two flops and a few gates, which spare cells provide. The frozen RTL
+and release 1.2's patch, from which release 1.3 is built, stay as they are.
+The change is a second patch, which make applies after release 1.2's patch.
+
+RTL change
+----------
+
+Two registers are added. The held copy of ``late_clr`` is loaded in the
+ring's own block, on the ring gate's clock, at an update, beside the bit that
+it copies, because the held gate's clock leaf already carries its fanout limit
+of eight sinks. The shadow register grows by one bit. Each takes the
+asynchronous reset of its neighbours. The held copy is a qualified crossing of
+its own, with the same scheme as ``u_config_ring.held``. No port, clock gate or
+pulse register is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 28 14 16
+
+   * - register
+     - clock
+     - loads
+     - reset
+     - neighbour
+   * - ``u_config_ring.held_late_clr``
+     - clk_ring
+     - ring bit 7, at an update
+     - ``rst_ring_n``
+     - ``u_config_ring.ring[7]``
+   * - ``u_config_ring.shadow[7]``
+     - clk
+     - ``held_late_clr``, at a capture
+     - ``rst_n``
+     - ``u_config_ring.shadow[6]``
+
+The next states that change are these, with ``accept`` the existing accept of
+a capture in ``config_ring`` and ``late_clear`` a new internal signal that
+``cck_rsse`` carries from ``config_ring`` to ``traceback``.
+
+::
+
+    config_ring, clk_ring, at a shift or an update
+        ring[7]     <= ring_shift ? ring[8] : 0
+    config_ring, clk_ring, at an update
+        held_late_clr <= ring[7]
+    config_ring, clk, at a capture
+        shadow[7]   <= held_late_clr
+    config_ring
+        late_clear   = accept & shadow[7]
+    traceback, unit_clk
+        late        <= (late & !late_clear) | (release_head & head_late)
+        unit_enable  = (the terms of release 1.3) | late_clear
+
+``accept`` is high for exactly one cycle at each accepted capture, so
+``late_clear`` is high in that cycle alone and needs no register of its own.
+It also opens the traceback's unit gate ``u_unit_gate`` for that cycle, so the
+clear reaches ``late`` while the traceback's clock is stopped at idle. Every
+other register behind that gate keeps its value at an edge on which its unit
+has nothing to do, so the extra edge changes nothing else, and the gate gives
+no further edge after it. A capture without ``late_clr`` leaves the gate as in
+release 1.3.
+
+``held_late_clr`` samples ring bit 7 at the same edge at which the update
+returns that bit to 0. That is a hold path on ``clk_ring`` that bits 6:0 do not have.
+
+Clear timing
+------------
+
+Let ``U`` be the rising edge of ``clk_ring`` at which the update is taken, and
+``c1``, ``c2`` and so on the rising edges of ``clk`` after it. The update
+flag toggles at ``U``. The first stage of its synchronizer takes it at ``c1``
+and the second at ``c2``, so the flag is seen changed in the cycle from ``c2``
+to ``c3``, and the shadow register takes the held values at ``c3``. The
+capture is accepted when the synchronized flag and ring reset then stay
+unchanged for three cycles. ``accept`` is high in the third of them, from
+``c5`` to ``c6``, and the configuration loads and ``late`` clears at ``c6``.
+When the first stage takes the flag one edge late, every step moves by one and
+the clear comes at ``c7``.
+
+A late symbol sets ``late`` at the edge that begins its release cycle ``R(n)``,
+the edge at which ``dec_valid`` rises. The release that sets it is decided in
+the cycle before, so a release in the accept cycle sets ``late`` at the clear's
+edge and wins. The reference model's timing part gives ``late`` in any cycle
+from the releases and the edges at which clears act, with the same rule.
+
+The unreported window
+---------------------
+
+The update that carries ``late_clr`` loads the ring's copy of the status into
+bits 15:8 at ``U``, as any update does. A symbol that leaves late after the
+core sent that copy and before the clear's edge ``C`` is cleared without being
+reported by it. Let ``s`` be the edge that sets ``late``, ``T`` the ``clk``
+period and ``P`` the ``clk_ring`` period. In the worst case a handshake that
+carries the old status starts at ``s``, and the new status waits for it. The
+table gives each step with the synchronizers at their first edge and, as the
+bound, one edge late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - first edge
+     - bound
+   * - The ring copies the open handshake's holding register at the third
+       (fourth) ``clk_ring`` edge after ``s``, the core sees the acknowledge
+       two (three) ``clk`` edges later and toggles the request at the next edge.
+     - 3P + 3T
+     - 4P + 4T
+   * - The ring copies the new status at the third (fourth) ``clk_ring`` edge
+       after that toggle.
+     - 3P
+     - 4P
+   * - From ``U`` to ``C``, the sixth (seventh) ``clk`` edge after ``U``.
+     - 6T
+     - 7T
+   * - Window
+     - 6P + 9T
+     - 8P + 11T
+
+An update on the same ``clk_ring`` edge as a copy loads the previous copy. A
+status set more than ``8P + 4T`` before ``U`` is therefore in the copy that
+``U`` loads, and one set at ``C`` or later survives the clear, so only a set
+edge from ``C - (8P + 11T)`` to ``C - T`` can be lost. With ``clk`` at 150 MHz
+and ``clk_ring`` at 25 MHz, ``P = 6T``, and the window holds at most 59 rising
+edges of ``clk`` (393 ns), or 45 with every synchronizer at its first edge.
+Eight of the window's ring periods come from the handshakes, so a slower ring
+clock widens it eight times as much as its period grows. Without a handshake open
+at ``s`` the first step is a single cycle, and the window is at most
+``4P + 8T``, 32 edges.
+
+The firmware sequence of the interface clears ``late`` only after a read has
+shown it at 1. ``late`` is then 1 from before that read's copy until ``C``, so
+a symbol in the window adds nothing that the read did not report. The same
+steps bound the time after the clear until the ring's copy holds the cleared
+status. A handshake open at ``C`` and the one that follows it end at most
+``8P + 4T`` after ``C``, which is 59 cycles after ``U``, so the next read's
+update must come at least ten ``clk_ring`` edges after the clear's update.
+
+Resets
+------
+
+``rst_ring_n`` clears ring bit 7 and ``held_late_clr`` with the rest of the ring, so
+the capture that the ring reset causes in the core takes ``late_clr`` at 0 and
+clears nothing, and ``late`` returns to the ring with the status that the core
+sends again after the release. ``rst_n`` clears ``late`` and ``shadow[7]`` and
+keeps the ring. The capture after its release takes ``held_late_clr`` as it stands,
+and with a 1 the accept clears ``late`` once more. That has no effect, since
+``late`` is already 0 and the release queue stays empty until the accept,
+because ``chip_ready`` is low until then. With both resets every one of these
+bits is 0.
+
+A core reset between ``U`` and ``C`` takes the place of the clear. A ring reset
+between ``U`` and ``C`` cancels the clear when the synchronized ring reset
+reaches the capture logic before the accept, since the core then captures the
+reset values again, and otherwise comes too late to stop it. The clear adds no
+register to a reset's path, so the minimum reset lengths of section Clocks,
+resets and modes stay as they are.
+
+Metal-only implementation
+-------------------------
+
+The change is made on release 1.3's routed database as make rebuilds it. The
+base masks of release 1.3 are made, so the start must be exactly that layout.
+Release 1.3's hand-off carries a digest of the shapes of each GDS layer, and
+the stage stops unless the rebuilt start matches the digests on every layer.
+The digest of a layer covers the top cell's own shapes on it and every
+instance whose cell draws on it, by cell name and placement, so a cell moved by
+one site changes every layer that the cell draws. Release 1.4's GDS is
+compared with the same digests, and the layers that differ are the hand-off's
+mask list.
+
+No cell is added, removed, resized or moved, and the fillers stay in place.
+Sixteen spare cells in five groups, found by query from the registers and
+gates that they join, take the new logic and keep their names. The stage
+writes the list of the spares that it used, and the checks that hold spares
+to their rule read it, so the used cells are judged as logic and the other
+1,514 of release 1.3's 1,530 spare cells as spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - group
+     - cells
+     - function
+   * - ``spare_4_1``, beside the ring's bit 7
+     - flop0, mux, nor0, inv0, nand0, inv1, buf
+     - ``held_late_clr`` and its load enable, ring bit 7's load at an update,
+       the clear's second buffer
+   * - ``spare_3_2``, beside the shadow register
+     - flop0
+     - ``shadow[7]``
+   * - ``spare_3_1``, beside accept's driver
+     - nand0, buf
+     - the clear, inverted, and its first buffer
+   * - ``spare_5_1``, near the traceback's gate
+     - inv0, nand0, buf
+     - the gate's test enable, and the clear toward ``late``
+   * - ``spare_6_0``, beside ``late``
+     - a21oi, inv1, nor0
+     - ``late``'s next state
+
+Ring bit 7 stood with bits 6:4 behind the shift-only clock gate that
+synthesis inferred. It moves to a leaf of the ring gate, which opens at shifts
+and updates, with three sinks then, and loads 0 at an update through its scan
+input: its scan enable becomes ``scan_en`` or the update, and its scan data is
+held at 0 outside scan. Its data input and the wire of bit 8, which runs on
+Metal5, stay as they were. ``held_late_clr`` takes the same leaf, four sinks,
+with a spare multiplexer as its load enable from ``ring_shift`` inverted, the
+input of the held gate's enable. ``shadow[7]`` takes the shadow gate's leaf,
+which then carries its limit of eight sinks. Both new flops take the reset net
+of their neighbours. ``held_late_clr`` joins chain 16 on ``clk_ring`` just
+ahead of ring bit 7, and ``shadow[7]`` a ``clk`` chain just ahead of
+``shadow[2]``, so there are still seventeen chains.
+
+``accept`` arrives late in the cycle and about 0.7 mm from the traceback. The
+clear is formed beside its driver, carried by two spare buffers, and enters
+the traceback's unit gate through its test enable, which becomes ``scan_en``
+or the clear. With ``scan_en`` at 0 that opens the gate exactly in the accept
+cycle of a clear, as the RTL's enable does. A third buffer takes the clear on
+to ``late``'s next state, which becomes ``(set | late) & (set | !clear)`` from
+the output and the set inputs of the a21o that built ``set | late``, so the
+wire of ``late`` itself, which runs on Metal5 to the ring, is kept.
+
+Only the changed nets are routed. Every other signal net is made special for
+the route, so that the router neither moves nor crosses its wires, and the
+nets whose wires lie over a used pin on Metal1 or Metal2 are routed again with
+the changed ones. A changed net whose wire stays below Metal5 keeps its new
+wire on Metal2 to Metal4, and the stage stops if a changed net's wire above
+Metal4 differs from the start's. Taps on nets that reach Metal5 were avoided
+where another net carries the same value, because a new branch may join such
+a net on its upper layers.
