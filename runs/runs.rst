@@ -49,16 +49,26 @@ e9f8c62             sign-off   +0.246    0.000     +0.117     -                 
 4523532 (closure)   sign-off   +0.177    0.000     +0.109     -                                  0    2.48 mm2   release_13_compact.rst
 4523532 (record)    sign-off   +0.177    0.000     +0.109     -                                  0    2.48 mm2   release_13_compact.rst
 d87a48b (release)   sign-off   +0.177    0.000     +0.109     -                                  0    2.48 mm2   release_13_compact.rst
+1.4 clear trial 1   eco route  -0.93     -0.93     +0.09      -                                  0    2.48 mm2   release_14_late_clear.rst
+1.4 clear trial 2   eco route  -0.36     -0.57     +0.09      -                                  0    2.48 mm2   release_14_late_clear.rst
+1.4 clear trial 3   eco route  -0.86     -1.04     +0.09      -                                  0    2.48 mm2   release_14_late_clear.rst
+1.4 clear trial 4   eco route  -0.50     -0.50     +0.09      -                                  0    2.48 mm2   release_14_late_clear.rst
+2b0a06f (stage)     eco route  +0.10     0.000     +0.09      -                                  0    2.48 mm2   release_14_late_clear.rst
+3ae8bf9 (record)    sign-off   +0.177    0.000     +0.103     -                                  0    2.48 mm2   release_14_late_clear.rst
 ==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
 Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs*,
 *Second mutant run* and *Third mutant run* (testbench), *Gate-level power*,
 *Release 1.0 runs*, *Release 1.1 clock tree*, *Release 1.1 runs*,
-*Release 1.2 change* and *Release 1.3 derivative*. The release 1.1 closure run
+*Release 1.2 change*, *Release 1.3 derivative* and *Release 1.4 change*. The release 1.1 closure run
 drew ``place_units.png`` and ``clock_tree.png``, the change's stage
 ``release_12_units.png`` and the derivative's closure run
-``release_13_units.png``. Rows of release 1.3 are the derivative's trials and
-its closure, record and release runs. Rows of
+``release_13_units.png``, and the metal-only stage of release 1.4
+``release_14_units.png``. Rows of release 1.3 are the derivative's trials and
+its closure, record and release runs. Rows of release 1.4 are the trials of
+the clear's path on release 1.3's routed layout, the stage as committed and
+its record run; its stage adds no cell, so every row has release 1.3's cell
+area. Rows of
 release 1.2 are the change's ECO stage on the routed layout of release 1.1,
 trial 1 with hold repair over the whole design (2,594 cells touched, undone),
 trial 2 with the search register away from its clock leaf, and trial 3 the
@@ -67,6 +77,7 @@ first sign-off run, stopped after its electrical and equivalence failures.
 ``signoff.csv`` holds the main figures of each configuration's record run:
 ``cck_rsse`` from the release 1.1 record runs (run records *Release 1.1 runs*
 and *Release 1.2 change*, equal values), ``cck_rsse_eco`` from the release 1.2 record run (run record *Release 1.2
-change*) and ``cck_rsse_compact`` from the release 1.3 record run (run record
-*Release 1.3 derivative*). The sign-off command writes it
+change*), ``cck_rsse_compact`` from the release 1.3 record run (run record
+*Release 1.3 derivative*) and ``cck_rsse_compact_eco`` from the release 1.4
+record run (run record *Release 1.4 change*). The sign-off command writes it
 when run with ``--record``, and it is not edited by hand.

@@ -1,0 +1,200 @@
+Release 1.4 change
+==================
+
+Release 1.4 makes ring bit 7 ``late_clr`` as a change in metal alone on the
+routed layout of release 1.3, with its spare cells (cck_rsse specification,
+section Late clear). Every run below started from release 1.3's routed
+database as ``make compact-flow`` rebuilds it at six threads. Timing figures
+before sign-off are the stage's own, on the extracted wires at the slow corner
+for setup and the fast corner for hold, with the functional constraints.
+
+Start
+-----
+
+``make compact-flow`` from the sources and scripts of commit 4523532 (the
+checkout at c7e1b3d, whose changes after 4523532 are documents alone) took 8
+minutes 48 seconds and wrote a DEF byte for byte equal to the one that CI had
+built from d87a48b for the release 1.3 release run. A whole sign-off run on
+it ended as release 1.3's record run did::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN cck_rsse_compact (not signed off): 29 passed; open: mutants
+
+The layer digests of its GDS were then written once and committed
+(``signoff/cck_rsse_compact.gds_digests``, 34 layers). After the name switches
+of the change were added to the settings and the own checks, make rebuilt
+release 1.3 from synthesis, and the DEF was again equal byte for byte and the
+digests equal on all 34 layers. A start with the register ``late`` one site
+to the east fails the comparison on the seven base layers that the cell draws
+(``make digests-case``).
+
+Holding the other wires
+-----------------------
+
+A first trial tied two spare inputs to two nets and routed as the release 1.2
+stage does. The router moved 21 other nets out of the way, 27 nets changed in
+all. With every other net ``dont_touch`` it moved more (81 nets). With every
+other signal net made special for the route and made regular again after it,
+only the changed nets changed. The router then carries on from the part of a
+changed net's wire that the incremental global route leaves, so a net that
+gains a load keeps its other wire.
+
+Metal above Metal4
+------------------
+
+The first version of the change took ring bit 7's next state from ``ring_shift``
+and bit 8, the clear's inputs from the ``late`` register and ``accept`` directly,
+and the new sinks on their leaves with no layer rule. The stage's comparison of
+the upper layers stopped it on four nets::
+
+    eco: clknet_leaf_0__000562_ changed its wire above Metal4
+      added Metal5 1108845 303980 1128965 304180
+    eco: u_config_ring.ring[8] changed its wire above Metal4
+      lost Metal5 1078135 175040 1085805 175240
+    eco: u_traceback.late changed its wire above Metal4
+      lost Metal5 1599375 112460 1663070 112660
+
+Bit 8's branch to bit 7's data input ran on Metal5, so taking that input away
+took the branch. The new load on ``late`` joined its Metal5 wire with a new
+Via4, which split the strap's segment. The clock leaves took new wire on
+Metal5. The fixes were: bit 7 keeps its data input and loads 0 through its
+scan input (scan enable becomes ``scan_en`` or the update, scan data is held
+at 0 outside scan); ``late``'s next state takes the output and the set inputs
+of the a21o that built it, and no longer ``late`` itself; nets with no wire
+above Metal4 keep their new wire on Metal2 to Metal4; and a net for a new load
+is taken only where its wire stays below Metal5 and it is no pin's net. The
+stage's comparison then passed, and so did the mask list::
+
+    allowed  Metal1.drawing 8/0  items 893456 -> 893472
+    ...
+    allowed  Metal4.drawing 50/0  items 318757 -> 318868
+    changed masks: Metal1 Metal2 Via1 Via2 Metal3 Via3 Metal4
+
+Held nets over a spare flop's output pin shut the router out of it
+(``No access point for spare_4_1_flop0/Q``). Nets whose wires lie on Metal1,
+Via1 or Metal2 over a used pin are routed again with the changed ones: twelve
+with a margin of 0.3 um round the pins, two with none, which routed as well.
+
+The clear's timing
+------------------
+
+``accept`` leaves its and4 at 5.41 ns of a 6.666 ns cycle at the slow corner,
+about 0.7 mm from the traceback, and the traceback gate's enable is due at
+7.41 ns. The gate's enable check set the stage's worst setup slack.
+
+=====================================================================  =========
+clear path                                                              slack
+=====================================================================  =========
+nand beside the shadow register, 1 mm to the gate's nand3 term          -0.93 ns
+nand beside the traceback's gate, fed by the and4 over 0.7 mm           -0.36 ns
+one spare buffer beside the and4, the nand beside the gate              -0.86 ns
+two buffers, the clear into the gate's test enable                      -0.50 ns
+nand beside the and4, two buffers, test enable, a third buffer to late  +0.10 ns
+=====================================================================  =========
+
+The last row's worst path is not the clear's: +0.10 ns is the lanes' worst
+path of release 1.3, and the clear's paths are not among the five worst of the
+stage's report. The third
+buffer keeps the long branch to ``late``'s next state off the net that reaches
+the gate's test enable.
+
+Equivalence
+-----------
+
+The first RTL took ``late_clr``'s held copy behind the held gate, and the stage
+loaded it on the ring gate's leaf through a multiplexer on the update. The
+proof found no partner for it::
+
+    diagnosis: registers without partner (none found): golden _10926_[0], candidate spare_4_1_flop0
+
+The RTL now loads ``held_late_clr`` in the ring's own block, which is the ring
+gate's clock, when ``ring_shift`` is low, and the stage's multiplexer takes
+``ring_shift`` inverted as its select, as the RTL's enable. Every register
+then paired, but 81 points stayed open after 300 s with the hints of the
+change's own synthesis, which differs from release 1.3's in some hundred
+cells. With release 1.3's hints the proof passed in 9 minutes 46 seconds at
+eight threads::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+
+The change's make calls therefore give the proof release 1.3's hints and a
+budget of 1,200 s.
+
+Frozen check
+------------
+
+A frozen table with Metal1 to Metal4 and Via1 to Via3 under ``layers`` failed,
+since sign-off holds the layers named there unchanged::
+
+    fail layer/Metal1: 23 changes: _004437_ (Via1_XY new at 1207.63 304.5), ...
+
+The table now holds the grid's layers, Metal5, Via4, TopVia1 and TopMetal1,
+and passes with the new and moved sinks excepted::
+
+    PASS  frozen       12 of 12 items passed
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 50
+
+Own checks and record run
+-------------------------
+
+The change's own checks ran on its build: routed slack (setup +0.100 ns, hold
++0.090 ns in the stage's timing, router violations 0), the four-state reset
+check, the gated-clock counts (the traceback's gate gives one edge for a clear
+before the idle window and none in it), the views and their check, the power
+measurement and the clock-tree figures::
+
+    full      workload      11441      22.312         17.978   12.234   52.524     100.0%
+    half      workload55    11441       1.514          1.436    2.929    5.880     100.0%
+    idle      idle           3000       0.137          0.103    1.058    1.297     100.0%
+    16720 of 16755 flops are clocked through a sg13g2_slgcp_1 gate (179 gates).
+    spare activity: PASS, none of 4007 signals of unused spare cells changes in the window,
+      60 signals of 16 used spare cells judged as logic
+
+The clock tree is release 1.3's with three sinks more: 3,849 buffers, 14
+levels, mean insertion 2.411 ns, spread 0.334 ns, clock power 12.234 and
+1.058 mW, all listed under the change's name. The scan checks first failed on
+the change, since they followed buffers alone and ring bit 7's scan enable and
+the traceback gate's test enable now pass through spare gates::
+
+    FAIL scan:enable: 16754 of 16755 scan enables on scan_en
+    FAIL scan:chain16: 14 flops on clk_ring, no path to scan_out, 0 on another clock, 0 inverting links, last spare_4_1_flop0
+
+They now evaluate shift mode's case analysis, and pass on the change
+(``16755 of 16755 scan enables on scan_en, 1 through logic that scan_en holds
+at 1``, chain 16 with 39 flops), while a gate whose other input is the update
+or a tie fails.
+
+The record run (``signoff run signoff/cck_rsse_compact_eco.toml --record`` on
+the change's build, 28 minutes) passed 29 checks and wrote the change's rows
+into ``runs/signoff.csv``. Its verdict was SIGNOFF FAIL on the control mutant
+bar alone, since the run began before the change's pending row of the bar was
+written::
+
+    FAIL  mutants      1 of 2 items passed, 474 s
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+    PASS  frozen       12 of 12 items passed, 714 s
+    PASS  slack        39 of 39 items passed, 385 s
+    PASS  lvs          11 of 11 items passed, 1585 s
+    PASS  drc          3 of 3 items passed, 1619 s
+    PASS  goals        12 of 12 items passed, 0 s
+
+=========================  ===========  ===========  ===========
+slack (ns)                 slow         typical      fast
+=========================  ===========  ===========  ===========
+setup, func                +0.177       +1.651       +2.279
+hold, func                 +0.259       +0.169       +0.103
+setup, shift               +4.430       +5.069       +5.442
+hold, shift                +0.259       +0.168       +0.103
+=========================  ===========  ===========  ===========
+
+The worst hold, at the fast corner, is the chain link from the ring's reset
+synchronizer into ring bit 15, whose leaf of the ring gate carries the two
+sinks that the change added (release 1.3: +0.109 ns). The eight control
+survivors are release 1.1's, and no mutant of the draw falls in the clear's
+logic. The bench's own mutants of the clear (clear never acting, clear
+winning over a set, bit 7 kept at an update, the gate not opened, the held bit
+loaded at every edge, a pulse register as in the first plan) were each caught
+by the pacing, ring or reset runs or the gated-clock count, but for one: a held
+``late_clr`` also cleared by ``rst_n``, which no port can show, since the core
+reads the held bit only at a capture that follows an update or a ring reset,
+or after ``rst_n`` when ``late`` is already 0.
