@@ -70,8 +70,8 @@ stage's comparison then passed, and so did the mask list::
     allowed  Metal4.drawing 50/0  items 318757 -> 318868
     changed masks: Metal1 Metal2 Via1 Via2 Metal3 Via3 Metal4
 
-Held nets over a spare flop's output pin shut the router out of it
-(``No access point for spare_4_1_flop0/Q``). Nets whose wires lie on Metal1,
+Held nets over a spare flop's output pin shut the router out of it, and the
+route stopped with no way into ``spare_4_1_flop0/Q``. Nets whose wires lie on Metal1,
 Via1 or Metal2 over a used pin are routed again with the changed ones: twelve
 with a margin of 0.3 um round the pins, two with none, which routed as well.
 
@@ -103,20 +103,14 @@ Equivalence
 
 The first RTL took ``late_clr``'s held copy behind the held gate, and the stage
 loaded it on the ring gate's leaf through a multiplexer on the update. The
-proof found no partner for it::
-
-    diagnosis: registers without partner (none found): golden _10926_[0], candidate spare_4_1_flop0
-
-The RTL now loads ``held_late_clr`` in the ring's own block, which is the ring
+proof paired every register but that one (``spare_4_1_flop0``), and ended
+without an answer. The RTL now loads ``held_late_clr`` in the ring's own block, which is the ring
 gate's clock, when ``ring_shift`` is low, and the stage's multiplexer takes
 ``ring_shift`` inverted as its select, as the RTL's enable. Every register
 then paired, but 81 points stayed open after 300 s with the hints of the
 change's own synthesis, which differs from release 1.3's in some hundred
-cells. With release 1.3's hints the proof passed in 9 minutes 46 seconds at
-eight threads::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
-
+cells. With release 1.3's hints the proof passed, equivalent in the
+functional mode with registers free, in 9 minutes 46 seconds at eight threads.
 The change's make calls therefore give the proof release 1.3's hints and a
 budget of 1,200 s.
 
