@@ -82,15 +82,15 @@ The clear's timing
 about 0.7 mm from the traceback, and the traceback gate's enable is due at
 7.41 ns. The gate's enable check set the stage's worst setup slack.
 
-=====================================================================  =========
-clear path                                                              slack
-=====================================================================  =========
-nand beside the shadow register, 1 mm to the gate's nand3 term          -0.93 ns
-nand beside the traceback's gate, fed by the and4 over 0.7 mm           -0.36 ns
-one spare buffer beside the and4, the nand beside the gate              -0.86 ns
-two buffers, the clear into the gate's test enable                      -0.50 ns
-nand beside the and4, two buffers, test enable, a third buffer to late  +0.10 ns
-=====================================================================  =========
+============================================================================  =========
+clear path                                                                    slack
+============================================================================  =========
+nand beside the shadow register, 1 mm to the gate's nand3 term                -0.93 ns
+nand beside the traceback's gate, fed by the and4 over 0.7 mm                 -0.36 ns
+one spare buffer beside the and4, the nand beside the gate                    -0.86 ns
+two buffers, the clear into the gate's test enable                            -0.50 ns
+nand beside the and4, two buffers, test enable, a third buffer to late        +0.10 ns
+============================================================================  =========
 
 The last row's worst path is not the clear's: +0.10 ns is the lanes' worst
 path of release 1.3, and the clear's paths are not among the five worst of the
