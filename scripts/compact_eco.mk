@@ -36,9 +36,10 @@ $(COMPACT_ECO_SOURCES)/patched: $(ECO_SOURCES)/patched $(COMPACT_ECO_PATCH)
 	touch $@
 
 # Release 1.3 as make rebuilds it, then the change on it: the start's digests, the stage, the change's GDS and
-# its masks against the digests. The change's own make call judges its files against release 1.3's by date.
+# its masks against the digests, and the synthesis of the twice-patched RTL that sign-off compares with the
+# change's netlist. The change's own make call judges its files against release 1.3's by date.
 compact-eco-flow: compact-flow $(COMPACT_ECO_SOURCES)/patched
-	$(COMPACT_ECO_MAKE) $(COMPACT_ECO_BUILD)/reports/mask_list.txt
+	$(COMPACT_ECO_MAKE) $(COMPACT_ECO_BUILD)/synth/$(TOP).v $(COMPACT_ECO_BUILD)/reports/mask_list.txt
 
 # the comparison must fail on a start with one cell moved by a site
 digests-case: compact-flow tests/cases/digests_moved_cell.sed scripts/gds_digests.py
