@@ -192,3 +192,50 @@ by the pacing, ring or reset runs or the gated-clock count, but for one: a held
 ``late_clr`` also cleared by ``rst_n``, which no port can show, since the core
 reads the held bit only at a capture that follows an update or a ring reset,
 or after ``rst_n`` when ``late`` is already 0.
+
+Clean and release runs
+----------------------
+
+``make signoff`` ran from a clean checkout of commit 3ae8bf9 with an empty
+build folder. Release 1.4's synthesis of the twice-patched RTL, which sign-off
+reads as its synthesized netlist, was then built by no target, since no own
+check needs it, and the development build had it from an earlier call. Commit
+e7ecf78 adds it to the change's flow target. The run's checkout was moved
+forward to e7ecf78 while release 1.2 was being signed off, before the run
+reached release 1.4. The commits between change documents and that make file
+alone, so every release was built from the same sources and scripts. The
+checkout lay outside the project's usual place, so sign-off found no locked
+folder beside it and printed ``lock`` as not applicable in every configuration.
+
+The run ended with exit 0 after 192 minutes, and each configuration's record
+check passed 19 of 19 items::
+
+    SIGNOFF OPEN cck_rsse (not signed off): 28 passed; open: mutants
+    SIGNOFF OPEN cck_rsse_eco (not signed off): 29 passed; open: mutants
+    SIGNOFF OPEN cck_rsse_compact (not signed off): 28 passed; open: mutants
+    SIGNOFF OPEN cck_rsse_compact_eco (not signed off): 29 passed; open: mutants
+
+In release 1.4 the start matched its digests, the mask list named Metal1 to
+Metal4 and Via1 to Via3 alone, and every own check passed: the floorplan and
+scan check with its six bad inputs, the chain trace's bad input, routed slack
+(+0.100 ns setup, +0.090 ns hold in the stage's timing), scan shift through 17
+chains, the four-state reset check, gated clocks, equivalence (695 s), views,
+power (2.47% and 11.19%, 99.79% gated) and the clock tree, whose four misses
+are listed.
+
+The release run of the change (``signoff run signoff/cck_rsse_compact_eco.toml
+--release``) ran in the clean checkout of e91e641 that the CI dry run had
+built, after ``.ci/run`` had passed there with an empty HOME in 43 minutes 44
+seconds. The twice-patched RTL was synthesized there first by the same make
+call that e7ecf78 adds to the flow target. Two attempts beside the clean run's
+sign-off runs were stopped by the machine's memory limit at 13 and 26
+minutes, and the third, beside its own checks, ended in 26 minutes 52 seconds::
+
+    PASS  frozen       12 of 12 items passed, 699 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL cck_rsse_compact_eco (not signed off): 29 passed; failed: mutants
+
+A release run takes no pending row, so the control mutant bar, listed for
+every configuration, fails it, as it fails the release runs of releases 1.2
+and 1.3. Its figures equal the record run's.

@@ -55,6 +55,8 @@ d87a48b (release)   sign-off   +0.177    0.000     +0.109     -                 
 1.4 clear trial 4   eco route  -0.50     -0.50     +0.09      -                                  0    2.48 mm2   release_14_late_clear.rst
 2b0a06f (stage)     eco route  +0.10     0.000     +0.09      -                                  0    2.48 mm2   release_14_late_clear.rst
 3ae8bf9 (record)    sign-off   +0.177    0.000     +0.103     -                                  0    2.48 mm2   release_14_late_clear.rst
+e7ecf78 (clean)     sign-off   +0.177    0.000     +0.103     -                                  0    2.48 mm2   release_14_late_clear.rst
+e91e641 (release)   sign-off   +0.177    0.000     +0.103     -                                  0    2.48 mm2   release_14_late_clear.rst
 ==================  =========  ========  ========  =========  =================================  ===  =========  ==============================
 
 Other records: *Branch-term clamp at high amplitude* (model), *Mutant runs*,
@@ -66,8 +68,8 @@ drew ``place_units.png`` and ``clock_tree.png``, the change's stage
 ``release_13_units.png``, and the metal-only stage of release 1.4
 ``release_14_units.png``. Rows of release 1.3 are the derivative's trials and
 its closure, record and release runs. Rows of release 1.4 are the trials of
-the clear's path on release 1.3's routed layout, the stage as committed and
-its record run; its stage adds no cell, so every row has release 1.3's cell
+the clear's path on release 1.3's routed layout, the stage as committed, and
+its record, clean and release runs; its stage adds no cell, so every row has release 1.3's cell
 area. Rows of
 release 1.2 are the change's ECO stage on the routed layout of release 1.1,
 trial 1 with hold repair over the whole design (2,594 cells touched, undone),
