@@ -239,3 +239,11 @@ minutes, and the third, beside its own checks, ended in 26 minutes 52 seconds::
 A release run takes no pending row, so the control mutant bar, listed for
 every configuration, fails it, as it fails the release runs of releases 1.2
 and 1.3. Its figures equal the record run's.
+
+CI on 532946d failed after 1,392 seconds: the machine's disk filled, a
+frozen check found the start's netlist that it read cut short and stopped with
+no space left on the device, and both halves of CI ended with an error (exit 2
+for releases 1.1 and 1.2, exit 1 for the derivative and its change). Old
+build folders of the clean run, the release run and the CI dry run held about
+80 GB of the disk. They were removed, and ``.ci/run`` now prints the free
+space where the build folder goes before it starts.
