@@ -9,11 +9,11 @@ ECO_MASKS = Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
 
 # The checks of the make files, run on the change's sources and layout at the derivative's thread count.
 # Outside the change's cones its netlist is release 1.3's, so release 1.3's synthesis guides the equivalence
-# proof: the change's own synthesis differs from it in some hundred cells elsewhere. The proof took 9.8 minutes
-# at eight threads, so it gets twice that.
+# proof. At six threads it took 666 to 747 s, and one CI run beside release 1.1's checks had no answer after
+# 1,072 s, so it gets 2,400 s.
 COMPACT_ECO_MAKE = $(MAKE) BUILD=$(COMPACT_ECO_BUILD) DESIGN=$(COMPACT_ECO_DESIGN) CONFIG=$(COMPACT_ECO_CONFIG) \
   THREADS=$(COMPACT_THREADS) TB=$(COMPACT_ECO_SOURCES)/tb ECO_DATABASE=1 \
-  EQUIVALENCE_HINTS=$(COMPACT_BUILD)/synth/hints EQUIVALENCE_BUDGET_S=1200 \
+  EQUIVALENCE_HINTS=$(COMPACT_BUILD)/synth/hints EQUIVALENCE_BUDGET_S=2400 \
   SIM_DEFINES='+define+CASE_DIR=\"$(COMPACT_ECO_SOURCES)/tests/cases\"'
 
 .PHONY: compact-eco compact-eco-sources compact-eco-flow compact-eco-ci compact-eco-checks compact-eco-function \
