@@ -135,7 +135,8 @@ every goal proved once its lemmas are taken as true, so the time goes into
 those lemmas. The change's hints passed once in 694 s, so the 81 points open
 after 300 s in the first trial reflect that short budget. Release 1.3's hints
 stay, since none of their runs outside CI took more than 747 s, and the budget
-is now 2,400 s in CI and in ``make signoff``.
+is now 2,400 s in CI and in ``make signoff``. The CI dry run of 463e15f then
+passed in 2,226 s, with this proof equivalent in 687 s.
 
 Frozen check
 ------------
