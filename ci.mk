@@ -5,14 +5,18 @@ SIGNOFF_OUT ?= build/signoff
 # every landing: release 1.1 and its change as far as their checks go, and beside them the derivative's
 # layout through routing with its own checks and then its metal-only change, each in a build folder and at a
 # thread count of its own
+# The equivalence proof of the metal-only change runs last and alone, because its search gave no answer
+# whenever other jobs filled the machine.
 ci: eco-sources
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) compact-ci compact-eco-ci > $(SIGNOFF_OUT)/compact_ci.log 2>&1 & compact=$$!; \
 	  $(MAKE) ci-release; release=$$?; \
 	  wait $$compact; derivative=$$?; \
 	  echo "derivative's checks:"; cat $(SIGNOFF_OUT)/compact_ci.log; \
-	  echo "release 1.1 and 1.2: exit $$release, derivative and its change: exit $$derivative"; \
-	  test $$release -eq 0 -a $$derivative -eq 0
+	  proof="not run"; \
+	  if test $$derivative -eq 0; then $(MAKE) compact-eco-equivalence; proof=$$?; fi; \
+	  echo "release 1.1 and 1.2: exit $$release, derivative and its change: exit $$derivative, change's equivalence: $$proof"; \
+	  test $$release -eq 0 -a $$derivative -eq 0 -a "$$proof" = 0
 
 ci-release: model-test cases-current function x-check x-check-case gating gating-case all goals check-floorplan-case clock-tree-case slack slack-case scan-shift scan-shift-case equivalence equivalence-case views views-case power power-case early \
   eco-function eco-stage eco-registers eco-registers-case eco-frozen eco-equivalence

@@ -8,16 +8,15 @@ COMPACT_DIGESTS = signoff/cck_rsse_compact.gds_digests
 ECO_MASKS = Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
 
 # The checks of the make files, run on the change's sources and layout at the derivative's thread count.
-# Outside the change's cones its netlist is release 1.3's, so release 1.3's synthesis guides the equivalence
-# proof. At six threads it took 666 to 747 s, and one CI run beside release 1.1's checks had no answer after
-# 1,072 s, so it gets 2,400 s.
+# The equivalence proof takes release 1.3's synthesis as hints and 2,400 s. At six threads it took 666 to 747 s
+# beside at most one other job, and gave no answer within its budget beside jobs that filled the machine.
 COMPACT_ECO_MAKE = $(MAKE) BUILD=$(COMPACT_ECO_BUILD) DESIGN=$(COMPACT_ECO_DESIGN) CONFIG=$(COMPACT_ECO_CONFIG) \
   THREADS=$(COMPACT_THREADS) TB=$(COMPACT_ECO_SOURCES)/tb ECO_DATABASE=1 \
   EQUIVALENCE_HINTS=$(COMPACT_BUILD)/synth/hints EQUIVALENCE_BUDGET_S=2400 \
   SIM_DEFINES='+define+CASE_DIR=\"$(COMPACT_ECO_SOURCES)/tests/cases\"'
 
-.PHONY: compact-eco compact-eco-sources compact-eco-flow compact-eco-ci compact-eco-checks compact-eco-function \
-  compact-eco-frozen digests-case signoff-compact-eco
+.PHONY: compact-eco compact-eco-sources compact-eco-flow compact-eco-ci compact-eco-equivalence compact-eco-checks \
+  compact-eco-function compact-eco-frozen digests-case signoff-compact-eco
 
 ifeq ($(CONFIG),$(TOP))
 
@@ -62,9 +61,13 @@ compact-eco-frozen: compact-eco-flow
 
 # in CI, beside the derivative's layout that CI builds anyway: the change's sources, model tests and bench, the
 # digests of the start and their bad input, the stage and its masks, the frozen check, the floorplan and scan
-# check with its bad inputs, and equivalence of the change's netlist with the twice-patched RTL
+# check with its bad inputs
 compact-eco-ci: compact-eco-function digests-case compact-eco-frozen
-	$(COMPACT_ECO_MAKE) check-floorplan-eco check-floorplan-eco-case scan-chains-eco-case slack equivalence
+	$(COMPACT_ECO_MAKE) check-floorplan-eco check-floorplan-eco-case scan-chains-eco-case slack
+
+# equivalence of the change's netlist with the twice-patched RTL, which CI runs alone after everything else
+compact-eco-equivalence: compact-eco-flow
+	$(COMPACT_ECO_MAKE) equivalence
 
 # every own check on the change's netlist and layout, as for release 1.3
 compact-eco-checks: compact-eco-flow
