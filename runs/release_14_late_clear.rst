@@ -138,6 +138,30 @@ stay, since none of their runs outside CI took more than 747 s, and the budget
 is now 2,400 s in CI and in ``make signoff``. The CI dry run of 463e15f then
 passed in 2,226 s, with this proof equivalent in 687 s.
 
+CI on 53c0fcf failed on this proof after 3,848 s, with no answer within 2,400 s
+and 28 compare points undecided, while release 1.1's checks ran beside it. The
+job was run again on the netlist of the development build, whose layout
+equals CI's:
+
+===============================================  ==============================
+run                                              result
+===============================================  ==============================
+six threads, another six-thread job beside it    equivalent in 706 s
+the change's own hints, the same load            equivalent in 743 s
+six threads beside twelve busy processes         no answer after 2,150 s,
+                                                 60 points undecided
+twelve threads alone                             still searching after 720 s,
+                                                 stopped
+release 1.3's netlist and RTL, for comparison    equivalent in 31 s
+===============================================  ==============================
+
+The report gives both sets of hints as used for data only, with their guide
+undecided, so the proof rests on the tool's own search: about 7 minutes,
+then about 5 for checking its certificate. That search does not converge when
+the machine is full, which matches both failed CI runs. CI now runs the proof
+after both of its halves have ended, alone at six threads (5817a80). The CI
+dry run of 5817a80 passed in 2,379 s, with this proof equivalent in 695 s.
+
 Frozen check
 ------------
 
