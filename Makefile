@@ -161,8 +161,19 @@ EQUIVALENCE := HINTS=$(EQUIVALENCE_HINTS) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" MA
 $(LAST_NETLIST): $(LAST_DB) scripts/write_netlist.tcl
 	INPUT_DB=$< NETLIST=$@ $(call layout,$(BUILD)/netlist) scripts/write_netlist.tcl > /dev/null || (tail -30 $(BUILD)/netlist.log; false)
 
+# Only a proof passes. A job whose search is not repeatable may get further attempts after no answer
+# (exit 2), each with the whole budget and its log kept. A difference or a refused input ends at once.
+EQUIVALENCE_ATTEMPTS ?= 1
+
 equivalence: $(LAST_NETLIST)
-	NETLIST=$< RUN_DIR=$(BUILD)/equivalence $(EQUIVALENCE) $(equivalence)
+	attempt=1; \
+	while :; do \
+	  status=0; NETLIST=$< RUN_DIR=$(BUILD)/equivalence $(EQUIVALENCE) $(equivalence) || status=$$?; \
+	  cp $(BUILD)/equivalence/run.log $(BUILD)/equivalence/attempt_$$attempt.log 2> /dev/null || true; \
+	  test $$status -eq 2 -a $$attempt -lt $(EQUIVALENCE_ATTEMPTS) || exit $$status; \
+	  echo "equivalence: attempt $$attempt of $(EQUIVALENCE_ATTEMPTS) gave no answer, the next one starts"; \
+	  attempt=$$((attempt + 1)); \
+	done
 
 # The check must not pass a netlist with one gate changed, and must name that gate. A real fault can
 # end as no answer within the budget rather than as a difference, so both count, but a refused input does not.
