@@ -162,6 +162,17 @@ the machine is full, which matches both failed CI runs. CI now runs the proof
 after both of its halves have ended, alone at six threads (5817a80). The CI
 dry run of 5817a80 passed in 2,379 s, with this proof equivalent in 695 s.
 
+The CI dry run of 42f6d24, whose commits after 5817a80 change documents alone,
+then failed on this proof alone on the machine: no answer after 2,400 s, with
+317 compare points undecided. Both halves had passed. The search is therefore
+not repeatable even alone, while every run that passed took 666 to 747 s. The
+make files now repeat a job that ends with no answer (``EQUIVALENCE_ATTEMPTS``),
+with the whole budget each time, and release 1.4's proof gets three attempts
+of 1,200 s (b390ec2). A difference or a refused input still ends the check at
+once, and three attempts with no answer fail it. A trial with a budget of 20 s
+and two attempts failed after both, as it must. The CI dry run of b390ec2
+passed in 2,388 s, with this proof equivalent at its first attempt in 690 s.
+
 Frozen check
 ------------
 
