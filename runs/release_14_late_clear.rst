@@ -171,7 +171,8 @@ with the whole budget each time, and release 1.4's proof gets three attempts
 of 1,200 s (b390ec2). A difference or a refused input still ends the check at
 once, and three attempts with no answer fail it. A trial with a budget of 20 s
 and two attempts failed after both, as it must. The CI dry run of b390ec2
-passed in 2,388 s, with this proof equivalent at its first attempt in 690 s.
+passed in 2,388 s, with this proof equivalent at its first attempt in 690 s,
+and that of 6aefee0 in 2,369 s, with the proof at its first attempt in 601 s.
 
 Frozen check
 ------------
