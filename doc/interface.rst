@@ -54,7 +54,7 @@ Ports
      - south
      -
      -
-     - ring clock, 25 MHz, asynchronous to ``clk``
+     - ring clock, at most 25 MHz, asynchronous to ``clk``
    * - ``rst_n``
      - in
      - 1
@@ -291,7 +291,8 @@ After reset
 ``chip_ready`` is low while ``rst_n`` is low, while the core's reset
 synchronizer holds the core in reset, and until the core has accepted a capture
 of the ring's values. With the release of ``rst_n`` at least 1 ns before a
-rising edge of ``clk`` and no ring update in flight, ``chip_ready`` is high
+rising edge of ``clk`` and no ring update in flight and ``rst_ring_n`` high
+for at least four ``clk_ring`` periods before it, ``chip_ready`` is high
 from the seventh rising edge after the release, so the first transfer can take
 place in the cycle that ends with the eighth. A ring update or a ring reset during this time restarts
 the capture (see Crossing between the clocks), and ``chip_ready`` rises later.
@@ -433,7 +434,8 @@ bits   field         reset  function
                             its values (release 1.4; spare up to release
                             1.3). The update leaves 0 in the ring bit.
 14:8   ``packets``   0      status: packets ended with at least one complete
-                            symbol since ``rst_n``, modulo 128
+                            symbol since ``rst_n``, modulo 128, counted in
+                            the core from cycle ``E + 2``
 15     ``late``      0      status: a symbol has left after its due cycle
                             ``L(n) + 1850`` since ``rst_n`` or the last clear
 =====  ============  =====  ==================================================
@@ -488,11 +490,12 @@ and otherwise captures again. The core's configuration changes only at an
 accepted capture, and then in all fields at once, so a packet never sees a
 mixed setting.
 
-Let ``U`` be the rising edge of ``clk_ring`` at which the update is taken. A
-packet whose first tap transfers at least 12 core cycles after ``U`` uses the
-new values. A packet whose first tap transfers before ``U`` uses the old
-values. Between the two the packet uses either the old or the new values,
-whole, and the order is free.
+Let ``U`` be the rising edge of ``clk_ring`` at which the update is taken. The
+core takes the new values at the sixth rising edge of ``clk`` after ``U``, or
+at the seventh when the update flag's first synchronizer stage takes the flag
+one edge late. A packet whose first tap transfers in the cycle that begins at
+that edge or later uses the new values, and one whose first tap transfers
+earlier uses the old values, whole.
 
 Let ``A`` be the cycle in which ``rst_ring_n`` asserts. A packet whose first
 tap transfers in cycle ``A + 12`` or later, and before the first update taken
@@ -516,16 +519,21 @@ update fall on the same edge of ``clk_ring``, the update loads either the
 previous or the new copy, whole.
 
 A handshake starts at a rising edge of ``clk`` at which the request flag
-toggles. The ring copies the holding register at the third rising edge of
-``clk_ring`` after that edge, and the core sees the acknowledge two rising
-edges of ``clk`` after the copy. While ``rst_ring_n`` is low and until the
-second rising edge of ``clk_ring`` after its release, the ring's request
+toggles. The ring copies the holding register at the third (fourth) rising
+edge of ``clk_ring`` after that edge, and the core sees the acknowledge two
+(three) rising edges of ``clk`` after the copy, the later edges applying when
+a synchronizer takes its flag one edge late. While ``rst_ring_n`` is low and
+until the second rising edge of ``clk_ring`` after its release, the ring's request
 synchronizer is held in reset, so a handshake that starts then is copied at
 the fifth rising edge after the release. The request flag, the holding register and
 the core's acknowledge synchronizer are cleared by ``rst_ring_n`` and kept
 through ``rst_n``. The core starts no handshake while it is in reset, and
 starts one at the fourth rising edge of ``clk`` after the release of
 ``rst_n``, or as soon as an open handshake has been acknowledged.
+
+``clk_ring`` may stop between ring accesses. After it restarts, the ring's copy
+of the status is current again at most eight ``clk_ring`` periods and four
+``clk`` cycles later.
 
 The ring's copy after a reset is as follows, with both clocks running from the
 release on.
@@ -722,14 +730,15 @@ Requests that meet
      - They never meet, because ``B0`` comes after the previous packet's last
        symbol has left the lanes.
    * - a ring update and a packet's first tap
-     - New values from 12 core cycles after ``U``, old values before ``U``,
-       either set, whole, in between.
+     - New values from the cycle that begins at the sixth (seventh) rising
+       edge of ``clk`` after ``U``, old values before it, whole.
    * - ``ring_shift`` and ``ring_upd`` on one edge
      - Shift only. No update is taken.
    * - two updates before one first tap
-     - The core ends with the later values. A first tap at least 12 core cycles
-       after the later update uses them, and an earlier tap gets the old, the
-       first or the later values, whole.
+     - The core ends with the later values. A first tap from the cycle that
+       begins at the sixth (seventh) rising edge of ``clk`` after the later
+       update's ``U`` uses them, and an earlier tap gets the old or the first
+       values, whole.
    * - ``rst_ring_n`` and a packet's first tap
      - Either the previous values or the reset values, whole, for a first tap
        before ``A + 12``. The order is free.

@@ -238,7 +238,7 @@ Build phase
 -----------
 
 The build phase begins in the cycle after the ninth tap transfer. The tail
-builder starts in cycle ``B0 = max(T9 + 1, L + G + 9)`` (``L + 41``, and ``L + G + 10`` at five lanes), where
+builder starts in cycle ``B0 = max(T9 + 1, L + G + 9)`` (``L + 41``, and ``L + 25`` at five lanes), where
 ``T9`` is the cycle of the ninth tap transfer, ``L`` the cycle of the last chip
 of the most recent symbol of any packet and ``G`` the number of survivor groups
 (Pipeline and cycle budget). By then the lanes have read their
@@ -319,14 +319,15 @@ of the current state at the current symbol, which gives the previous state and
 the step of the current symbol, and takes two cycles. Seventeen reads, from
 symbol ``n + 16`` down to ``n``, give symbol ``n``'s codeword and step. The
 reads are issued in cycles ``G + 13`` to ``G + 45`` in steps of two (45 to
-77), and the bits of symbol ``n`` are ready from cycle ``G + 48`` (80) of
-symbol ``n + 16``.
+77), and the bits of symbol ``n`` are ready from cycle ``G + 48`` (80, and
+``G + 49`` at five lanes) of symbol ``n + 16``.
 
 When a packet ends, a final traceback starts from the best state of its last
 complete symbol and walks down to the oldest symbol of the packet not yet
 decided, deciding each symbol on its way. It starts in cycle
-``S = max(E + 2, Llast + G + 48)`` (``Llast + 80``), where ``E`` is the cycle
-of the transfer that ended the packet and ``Llast`` the last chip of its last
+``S = max(E + 2, Llast + G + 48)`` (``Llast + 80``, and ``Llast + G + 49`` at
+five lanes, while ``E + 2`` is the same at every lane count), where ``E`` is
+the cycle of the transfer that ended the packet and ``Llast`` the last chip of its last
 complete symbol, so that it follows the ordinary traceback of that symbol. The
 symbol ``k`` below the last (0 for the last) is ready from cycle ``S + 2k + 3``.
 
@@ -353,7 +354,8 @@ The pacing window
 -----------------
 
 A symbol leaves on time, at ``L(n) + 1850``, whenever the sixteen symbols after
-it arrive within ``1802 - G`` cycles (``L(n+16) - L(n)`` at most 1,770), or its
+it arrive within ``1802 - G`` cycles (``L(n+16) - L(n)`` at most 1,770, and
+``1801 - G`` at five lanes), or its
 packet ends early enough for the final traceback. Nominal 11 Mchip/s pacing
 takes 1,745.5 cycles, which leaves 24 cycles for stalls. Beyond the window the
 symbol leaves as soon as it is ready, by the formula above, and the ring's
@@ -399,9 +401,13 @@ synchronized flag and ring reset stay unchanged for three more core cycles, and
 otherwise it is taken again. After a core reset the synchronizers leave reset
 with the core. The capture is then taken in the first cycle in which their
 outputs are valid, and changes are compared from the cycle after, over two
-cycles, so the capture does not depend on how many updates came before. An update sampled by a ``clk_ring`` edge
-at least 12 core cycles before a packet's first tap transfer applies to that
-packet, and one sampled after that transfer does not.
+cycles, so the capture does not depend on how many updates came before. The
+core takes an update's values at the sixth rising edge of ``clk`` after the ``clk_ring``
+edge that takes the update, or at the seventh when the flag's first synchronizer
+stage takes the flag one edge late (section Late clear (release 1.4), Clear
+timing). A packet whose first tap transfers in the cycle that begins at that
+edge or later uses the new values, and one whose first tap transfers earlier
+uses the old values.
 
 Status to the ring
 ------------------
@@ -451,9 +457,8 @@ rst_ring_n     2 clk_ring cycles     restores the ring's reset values. The core
 =============  ====================  ==========================================
 
 After ``rst_n`` is released, ``chip_ready`` stays low until the core has
-accepted a capture of the ring's values. With the release at least 1 ns before a
-``clk`` edge and no ring update in flight, ``chip_ready`` is high from the
-seventh rising edge after the release. A reset of the ring alone does not
+accepted a capture of the ring's values. The *cck_rsse interface*, section
+After reset, gives the edge at which it rises. A reset of the ring alone does not
 disturb packets in flight, since a packet keeps the values of its first tap.
 
 In test mode (``test_mode`` = 1) each reset synchronizer passes its reset port
@@ -573,8 +578,8 @@ The tentative-decision register and the clock gate of ``tent_data`` take
 ``best_valid`` gated by the inverse of ``search_tent_off`` in place of
 ``best_valid`` alone. These two
 are the only registers of release 1.1 whose next state changes. The search
-register is loaded with the symbol's value when the search starts, 24 cycles
-after the symbol's last chip. The next packet's first symbol is loaded at
+register is loaded with the symbol's value when the search starts, ``8 + G``
+cycles (40) after the symbol's last chip. The next packet's first symbol is loaded at
 least 80 cycles later, after its taps and its tail build, so the value of the
 symbol in flight cannot change before its pulse.
 
