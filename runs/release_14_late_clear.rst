@@ -174,6 +174,17 @@ and two attempts failed after both, as it must. The CI dry run of b390ec2
 passed in 2,388 s, with this proof equivalent at its first attempt in 690 s,
 and that of 6aefee0 in 2,369 s, with the proof at its first attempt in 601 s.
 
+The CI dry run of 6fca34c, whose change after a6107a1 is documents alone,
+passed in 4,808 s, but only at the proof's third attempt. The first two gave no
+answer after 1,200 s each, with 314 and 357 compare points undecided, and the
+third was equivalent in 782 s. The proof's detailed log shows why the hints
+do not carry it: release 1.3's synthesis and the change's own alike stop at
+ring bit 7, whose next state the change makes through the scan mux of its flop,
+so the proof rests on the general search (tools README, section Equivalence).
+Four of the seven attempts that CI dry runs made alone passed, so release 1.4's
+proof now gets five attempts of 1,200 s, which keeps CI's worst case near 130
+minutes.
+
 Frozen check
 ------------
 

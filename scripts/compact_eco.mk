@@ -9,11 +9,11 @@ ECO_MASKS = Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
 
 # The checks of the make files, run on the change's sources and layout at the derivative's thread count.
 # The equivalence proof takes release 1.3's synthesis as hints. Its search is not repeatable: at six threads
-# with at most one other job beside it, most runs passed in 666 to 747 s, two gave no answer after 2,400 and
-# 2,820 s, and beside jobs that filled the machine it gave none. It gets three attempts of 1,200 s, alone in CI.
+# with at most one other job beside it, most runs passed in 601 to 782 s, four gave no answer after 1,200 to
+# 2,820 s, and beside jobs that filled the machine it gave none. It gets five attempts of 1,200 s, alone in CI.
 COMPACT_ECO_MAKE = $(MAKE) BUILD=$(COMPACT_ECO_BUILD) DESIGN=$(COMPACT_ECO_DESIGN) CONFIG=$(COMPACT_ECO_CONFIG) \
   THREADS=$(COMPACT_THREADS) TB=$(COMPACT_ECO_SOURCES)/tb ECO_DATABASE=1 \
-  EQUIVALENCE_HINTS=$(COMPACT_BUILD)/synth/hints EQUIVALENCE_BUDGET_S=1200 EQUIVALENCE_ATTEMPTS=3 \
+  EQUIVALENCE_HINTS=$(COMPACT_BUILD)/synth/hints EQUIVALENCE_BUDGET_S=1200 EQUIVALENCE_ATTEMPTS=5 \
   SIM_DEFINES='+define+CASE_DIR=\"$(COMPACT_ECO_SOURCES)/tests/cases\"'
 
 .PHONY: compact-eco compact-eco-sources compact-eco-flow compact-eco-ci compact-eco-equivalence compact-eco-checks \
