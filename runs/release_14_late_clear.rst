@@ -183,7 +183,8 @@ ring bit 7, whose next state the change makes through the scan mux of its flop,
 so the proof rests on the general search (tools README, section Equivalence).
 Four of the seven attempts that CI dry runs made alone passed, so release 1.4's
 proof now gets five attempts of 1,200 s, which keeps CI's worst case near 130
-minutes.
+minutes. The CI dry run of 3a343a1 passed in 2,916 s, with the proof equivalent
+at its first attempt in 752 s.
 
 Frozen check
 ------------
