@@ -161,9 +161,9 @@ EQUIVALENCE := HINTS=$(EQUIVALENCE_HINTS) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" MA
 $(LAST_NETLIST): $(LAST_DB) scripts/write_netlist.tcl
 	INPUT_DB=$< NETLIST=$@ $(call layout,$(BUILD)/netlist) scripts/write_netlist.tcl > /dev/null || (tail -30 $(BUILD)/netlist.log; false)
 
-# Only a proof passes. A job whose search is not repeatable may get further attempts after no answer
-# (exit 2), each with the whole budget and its log kept. A difference or a refused input ends at once.
-EQUIVALENCE_ATTEMPTS ?= 1
+# Only a proof passes. The search is not repeatable, so a job that ends with no answer (exit 2) gets
+# further attempts, each with the whole budget and its log kept. A difference or a refused input ends at once.
+EQUIVALENCE_ATTEMPTS ?= 3
 
 equivalence: $(LAST_NETLIST)
 	attempt=1; \
@@ -181,17 +181,28 @@ equivalence: $(LAST_NETLIST)
 # difference shows after about 400 cycles. One CI run found it at 245 s of a 300 s budget and named no
 # suspect. Five runs at two, four and eight threads found it in 117 to 243 s and named the gate, and
 # three with budgets of 90 to 135 s gave no answer. Why the CI run named none was not found, so the
-# case gets a longer budget.
+# case gets a longer budget, and an attempt that names no suspect is followed by another.
 EQUIVALENCE_CASE_BUDGET_S = 1200
 
 equivalence-case: $(LAST_NETLIST) tests/cases/equivalence_changed_gate.sed
 	sed -f tests/cases/equivalence_changed_gate.sed $< > $(BUILD)/case_changed_gate.v
 	diff $< $(BUILD)/case_changed_gate.v | sed -n 's/^> *[^ ]* \([^ ]*\) .*/\1/p' > $(BUILD)/case_changed_gate.txt
 	test "$$(wc -l < $(BUILD)/case_changed_gate.txt)" -eq 1
-	status=0; NETLIST=$(BUILD)/case_changed_gate.v RUN_DIR=$(BUILD)/equivalence_case $(EQUIVALENCE) \
-	  BUDGET_S=$(EQUIVALENCE_CASE_BUDGET_S) $(equivalence) \
-	  > $(BUILD)/case_changed_gate.log 2>&1 || status=$$?; cat $(BUILD)/case_changed_gate.log; test $$status -eq 1 -o $$status -eq 2
-	grep -Fx "equivalence: suspect instance $$(cat $(BUILD)/case_changed_gate.txt)" $(BUILD)/case_changed_gate.log
+	attempt=1; \
+	while :; do \
+	  status=0; NETLIST=$(BUILD)/case_changed_gate.v RUN_DIR=$(BUILD)/equivalence_case $(EQUIVALENCE) \
+	    BUDGET_S=$(EQUIVALENCE_CASE_BUDGET_S) $(equivalence) \
+	    > $(BUILD)/case_changed_gate.log 2>&1 || status=$$?; cat $(BUILD)/case_changed_gate.log; \
+	  cp $(BUILD)/case_changed_gate.log $(BUILD)/case_changed_gate_attempt_$$attempt.log; \
+	  test $$status -eq 1 -o $$status -eq 2 || exit 1; \
+	  if grep -q "^equivalence: suspect instance " $(BUILD)/case_changed_gate.log; then \
+	    grep -Fx "equivalence: suspect instance $$(cat $(BUILD)/case_changed_gate.txt)" $(BUILD)/case_changed_gate.log; \
+	    exit $$?; \
+	  fi; \
+	  test $$attempt -lt $(EQUIVALENCE_ATTEMPTS) || exit 1; \
+	  echo "equivalence case: attempt $$attempt of $(EQUIVALENCE_ATTEMPTS) named no suspect, the next one starts"; \
+	  attempt=$$((attempt + 1)); \
+	done
 
 include ci.mk
 include scripts/eco.mk

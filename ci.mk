@@ -7,14 +7,20 @@ SIGNOFF_OUT ?= build/signoff
 # thread count of its own
 # The equivalence proof of the metal-only change runs last and alone, because its search gave no answer
 # whenever other jobs filled the machine.
+# Each half goes on past a failed check, and the failed steps with the lines before them are printed
+# again at the end, where a shortened log still shows them.
 ci: eco-sources
 	mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) compact-ci compact-eco-ci > $(SIGNOFF_OUT)/compact_ci.log 2>&1 & compact=$$!; \
-	  $(MAKE) ci-release; release=$$?; \
+	nproc; uptime; free -g | head -2
+	$(MAKE) -k compact-ci compact-eco-ci > $(SIGNOFF_OUT)/compact_ci.log 2>&1 & compact=$$!; \
+	  { $(MAKE) -k ci-release; echo $$? > $(SIGNOFF_OUT)/release_ci.status; } 2>&1 | tee $(SIGNOFF_OUT)/release_ci.log; \
+	  release=$$(cat $(SIGNOFF_OUT)/release_ci.status); \
 	  wait $$compact; derivative=$$?; \
 	  echo "derivative's checks:"; cat $(SIGNOFF_OUT)/compact_ci.log; \
 	  proof="not run"; \
 	  if test $$derivative -eq 0; then $(MAKE) compact-eco-equivalence; proof=$$?; fi; \
+	  echo "failed steps:"; \
+	  { grep -h -B4 "^make.*\*\*\*" $(SIGNOFF_OUT)/release_ci.log $(SIGNOFF_OUT)/compact_ci.log || echo "none"; } | cut -c1-300; \
 	  echo "release 1.1 and 1.2: exit $$release, derivative and its change: exit $$derivative, change's equivalence: $$proof"; \
 	  test $$release -eq 0 -a $$derivative -eq 0 -a "$$proof" = 0
 
