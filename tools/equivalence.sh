@@ -6,11 +6,19 @@ fail() {
   exit 3
 }
 
-for name in GATESYN EQCHECK NETLIST RUN_DIR HINTS TOP RTL_FILES MACROS CLOCKS CONSTANTS SCAN_OUTPUTS THREADS BUDGET_S; do
+# the golden is the RTL with the hints of its synthesis, or with GOLDEN_NETLIST a netlist without hints
+GOLDEN_NETLIST=${GOLDEN_NETLIST:-}
+required="GATESYN EQCHECK NETLIST RUN_DIR TOP MACROS CLOCKS CONSTANTS SCAN_OUTPUTS THREADS BUDGET_S"
+test -n "$GOLDEN_NETLIST" || required="$required HINTS RTL_FILES"
+for name in $required; do
   eval "test -n \"\${$name:-}\"" || fail "$name is not set"
 done
 test -f "$NETLIST" || fail "no netlist $NETLIST"
-test -f "$HINTS/hints.lec" || fail "no hints in $HINTS"
+if test -n "$GOLDEN_NETLIST"; then
+  test -f "$GOLDEN_NETLIST" || fail "no golden netlist $GOLDEN_NETLIST"
+else
+  test -f "$HINTS/hints.lec" || fail "no hints in $HINTS"
+fi
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder
 mkdir -p "$RUN_DIR" || fail "cannot make $RUN_DIR"
@@ -28,31 +36,45 @@ for library in $libraries; do
   test -f "$library" || fail "no library $library"
 done
 
-# reference without the scan outputs, which the source ties low
-reference_options=""
-for library in $libraries; do
-  reference_options="$reference_options --lib $library"
-done
+# netlist copies with the scan outputs turned into inner wires
 for port in $SCAN_OUTPUTS; do
-  reference_options="$reference_options --remove-port $port"
-done
-"$GATESYN" ref --top "$TOP" $reference_options --findings "$run/inputs/reference.findings" \
-  -o "$run/inputs/reference.v" $RTL_FILES > "$run/reference.log" 2>&1 || fail "gatesyn ref, see $run/reference.log"
-test -f "$run/inputs/reference.v.boxes" || fail "gatesyn ref wrote no boxes"
-! grep -q "^stop" "$run/inputs/reference.findings" || fail "gatesyn ref stopped, see $run/inputs/reference.findings"
-
-# netlist copy with the scan outputs turned into inner wires
-for port in $SCAN_OUTPUTS; do
-  printf '/^module /,/);/{/^ *%s,$/d;}\n' "$port"
+  printf '/^module /,/);/{/^ *%s,$/d;s/ %s,$//;s/ %s, / /;}\n' "$port" "$port" "$port"
   printf 's/^ *output \\(\\[[0-9]*:[0-9]*\\] \\)\\{0,1\\}%s;$/ wire \\1%s;/\n' "$port" "$port"
 done > "$run/inputs/scan_outputs.sed"
-sed -f "$run/inputs/scan_outputs.sed" "$NETLIST" > "$run/inputs/netlist.v" || fail "cannot copy $NETLIST"
-for port in $SCAN_OUTPUTS; do
-  grep -q "^ *wire .*[] ]$port;$" "$run/inputs/netlist.v" || fail "port $port not found in $NETLIST"
-  ! grep -q "^ *$port[,)]" "$run/inputs/netlist.v" || fail "port $port still in the port list of the netlist copy"
-done
+copy_netlist() {
+  sed -f "$run/inputs/scan_outputs.sed" "$1" > "$2" || fail "cannot copy $1"
+  for port in $SCAN_OUTPUTS; do
+    grep -q "^ *wire .*[] ]$port;$" "$2" || fail "port $port not found in $1"
+    ! sed -n '/^module /,/);/p' "$2" | grep -q "[ (]$port[,)]" || fail "port $port still in the port list of the copy of $1"
+  done
+}
+copy_netlist "$NETLIST" "$run/inputs/netlist.v"
 
-cp -r "$HINTS" "$run/inputs/hints" || fail "cannot copy $HINTS"
+# reference without the scan outputs, which the source ties low
+if test -n "$GOLDEN_NETLIST"; then
+  copy_netlist "$GOLDEN_NETLIST" "$run/inputs/golden.v"
+  golden="inputs/golden.v"
+  candidate="inputs/netlist.v"
+  golden_keys=""
+else
+  reference_options=""
+  for library in $libraries; do
+    reference_options="$reference_options --lib $library"
+  done
+  for port in $SCAN_OUTPUTS; do
+    reference_options="$reference_options --remove-port $port"
+  done
+  "$GATESYN" ref --top "$TOP" $reference_options --findings "$run/inputs/reference.findings" \
+    -o "$run/inputs/reference.v" $RTL_FILES > "$run/reference.log" 2>&1 || fail "gatesyn ref, see $run/reference.log"
+  test -f "$run/inputs/reference.v.boxes" || fail "gatesyn ref wrote no boxes"
+  ! grep -q "^stop" "$run/inputs/reference.findings" || fail "gatesyn ref stopped, see $run/inputs/reference.findings"
+  cp -r "$HINTS" "$run/inputs/hints" || fail "cannot copy $HINTS"
+  golden="['inputs/reference.v', 'inputs/reference.v.boxes']"
+  candidate="['inputs/netlist.v', 'inputs/reference.v.boxes']"
+  golden_keys="coarse_cells: true
+hints: ['inputs/hints']
+"
+fi
 
 # job
 quoted() {
@@ -61,19 +83,17 @@ quoted() {
 constants=$(printf '%s, ' $CONSTANTS | sed -e 's/=/: /g' -e 's/, $//')
 cat > "$run/job.yaml" << EOF
 input_paths:
-  - ['inputs/reference.v', 'inputs/reference.v.boxes']
-  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
+  - $golden
+  - $candidate
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [$(quoted $libraries)]
 mode: replace
 golden_x: free
-coarse_cells: true
-clock: [$(quoted $CLOCKS)]
+${golden_keys}clock: [$(quoted $CLOCKS)]
 control_rule: off
 clock_gates: as_enables
 constants: {$constants}
-hints: ['inputs/hints']
 threads: $THREADS
 budget_wall_s: $BUDGET_S
 report_json: report.json
