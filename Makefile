@@ -21,7 +21,8 @@ USED_SPARES_ARGUMENT = "$(USED_SPARES)"
 export USED_SPARES
 endif
 
-.PHONY: all ci synth units floorplan place cts route eco pictures clock-tree clock-tree-case check-floorplan check-floorplan-case early equivalence equivalence-case clean
+.PHONY: all ci synth units floorplan place cts route eco pictures clock-tree clock-tree-case check-floorplan check-floorplan-case early equivalence equivalence-case \
+  equivalence-synthesis equivalence-layout equivalence-layout-case clean
 .DELETE_ON_ERROR:
 
 all: units route pictures check-floorplan
@@ -165,15 +166,27 @@ $(LAST_NETLIST): $(LAST_DB) scripts/write_netlist.tcl
 # further attempts, each with the whole budget and its log kept. A difference or a refused input ends at once.
 EQUIVALENCE_ATTEMPTS ?= 3
 
+prove = attempt=1; \
+  while :; do \
+    status=0; RUN_DIR=$(1) $(EQUIVALENCE) $(2) $(equivalence) || status=$$?; \
+    cp $(1)/run.log $(1)/attempt_$$attempt.log 2> /dev/null || true; \
+    test $$status -eq 2 -a $$attempt -lt $(EQUIVALENCE_ATTEMPTS) || exit $$status; \
+    echo "equivalence: attempt $$attempt of $(EQUIVALENCE_ATTEMPTS) gave no answer, the next one starts"; \
+    attempt=$$((attempt + 1)); \
+  done
+
 equivalence: $(LAST_NETLIST)
-	attempt=1; \
-	while :; do \
-	  status=0; NETLIST=$< RUN_DIR=$(BUILD)/equivalence $(EQUIVALENCE) $(equivalence) || status=$$?; \
-	  cp $(BUILD)/equivalence/run.log $(BUILD)/equivalence/attempt_$$attempt.log 2> /dev/null || true; \
-	  test $$status -eq 2 -a $$attempt -lt $(EQUIVALENCE_ATTEMPTS) || exit $$status; \
-	  echo "equivalence: attempt $$attempt of $(EQUIVALENCE_ATTEMPTS) gave no answer, the next one starts"; \
-	  attempt=$$((attempt + 1)); \
-	done
+	$(call prove,$(BUILD)/equivalence,NETLIST=$<)
+
+# the same in two steps through the synthesized netlist: the source against it with the hints of its own
+# synthesis, then it against the last layout's netlist without hints
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+
+equivalence-synthesis: $(SYNTH_NETLIST)
+	$(call prove,$(BUILD)/equivalence_synthesis,NETLIST=$< HINTS=$(BUILD)/synth/hints)
+
+equivalence-layout: $(LAST_NETLIST) $(SYNTH_NETLIST)
+	$(call prove,$(BUILD)/equivalence_layout,NETLIST=$< GOLDEN_NETLIST=$(SYNTH_NETLIST))
 
 # The check must not pass a netlist with one gate changed, and must name that gate. A real fault can
 # end as no answer within the budget rather than as a difference, so both count, but a refused input does not.
@@ -203,6 +216,15 @@ equivalence-case: $(LAST_NETLIST) tests/cases/equivalence_changed_gate.sed
 	  echo "equivalence case: attempt $$attempt of $(EQUIVALENCE_ATTEMPTS) named no suspect, the next one starts"; \
 	  attempt=$$((attempt + 1)); \
 	done
+
+# The second step must not pass the same change to the layout's netlist. Against a netlist it names other
+# cells than the changed one as suspects, so only its verdict is held.
+equivalence-layout-case: $(LAST_NETLIST) $(SYNTH_NETLIST) tests/cases/equivalence_changed_gate.sed
+	sed -f tests/cases/equivalence_changed_gate.sed $< > $(BUILD)/case_layout_gate.v
+	test "$$(diff $< $(BUILD)/case_layout_gate.v | grep -c '^>')" -eq 1
+	status=0; NETLIST=$(BUILD)/case_layout_gate.v GOLDEN_NETLIST=$(SYNTH_NETLIST) RUN_DIR=$(BUILD)/equivalence_layout_case \
+	  $(EQUIVALENCE) BUDGET_S=$(EQUIVALENCE_CASE_BUDGET_S) $(equivalence) > $(BUILD)/case_layout_gate.log 2>&1 || status=$$?; \
+	  cat $(BUILD)/case_layout_gate.log; test $$status -eq 1 -o $$status -eq 2
 
 include ci.mk
 include scripts/eco.mk

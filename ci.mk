@@ -5,8 +5,7 @@ SIGNOFF_OUT ?= build/signoff
 # every landing: release 1.1 and its change as far as their checks go, and beside them the derivative's
 # layout through routing with its own checks and then its metal-only change, each in a build folder and at a
 # thread count of its own
-# The equivalence proof of the metal-only change runs last and alone, because its search gave no answer
-# whenever other jobs filled the machine.
+# The equivalence proof of the metal-only change runs last, after both halves.
 # Each half goes on past a failed check, and the failed steps with the lines before them are printed
 # again at the end, where a shortened log still shows them.
 ci: eco-sources

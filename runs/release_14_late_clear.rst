@@ -186,6 +186,48 @@ proof now gets five attempts of 1,200 s, which keeps CI's worst case near 130
 minutes. The CI dry run of 3a343a1 passed in 2,916 s, with the proof equivalent
 at its first attempt in 752 s.
 
+CI on 35f0e41 failed after 6,445 s. The derivative's half passed and this
+proof passed at its fourth attempt in 782 s, but release 1.1 and 1.2's half
+ended with exit 2, and the part of the log that CI keeps does not show the
+failed step. The CI dry run of 35f0e41 (clean checkout, empty HOME) passed
+both halves, and this proof only at its fifth attempt, in 661 s, after 7,040 s
+in all. Other trials ran beside its second to fourth attempts. The failed step
+of the stop's CI was not found. Among release 1.1 and 1.2's steps that follow
+the last one in the kept log, only the equivalence jobs and the changed-gate
+case are not repeatable, and on the dry run's build four runs of that case
+named the gate in 148 to 153 s. fac8836 therefore makes each half of CI go on
+past a failed check and print the failed steps again before its last line,
+gives every equivalence job three attempts after no answer, and repeats a
+changed-gate case that names no suspect.
+
+The one-step proof was then tried on the dry run's netlist in other forms,
+and proved in two steps through the synthesis of the twice-patched RTL, whose
+hints lead from that RTL to its own netlist:
+
+==================================================  ==============================
+job                                                 result
+==================================================  ==============================
+one step, one thread, budget 2,400 s                no answer after 346 s, no
+                                                    relation between the registers
+one step, two threads                               no answer after 277 s, the same
+one step, mode reset, both resets two cycles        no answer, the search's share
+                                                    used at 1,095 s
+RTL against the change's synthesis, its own hints,  equivalent in 28 s
+four threads
+that netlist against the routed change, no hints,   equivalent in about 55 s
+four threads
+the same at six threads, twice                      equivalent in 23 and 21 s
+``make compact-eco-equivalence`` (six threads)      24 and 21 s; the changed gate
+                                                    not equivalent in 70 s
+==================================================  ==============================
+
+Both steps are in mode replace, so together they prove what the one-step job
+would. CI and ``make signoff`` now run the two steps (80196cb for the script,
+the make files in the commit after it). The second step's bad input, the
+changed gate of release 1.1's case on the change's netlist, gives a difference
+but names five other instances as suspects, so that case holds the verdict
+alone.
+
 Frozen check
 ------------
 

@@ -8,12 +8,11 @@ COMPACT_DIGESTS = signoff/cck_rsse_compact.gds_digests
 ECO_MASKS = Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
 
 # The checks of the make files, run on the change's sources and layout at the derivative's thread count.
-# The equivalence proof takes release 1.3's synthesis as hints. Its search is not repeatable: at six threads
-# with at most one other job beside it, most runs passed in 601 to 782 s, four gave no answer after 1,200 to
-# 2,820 s, and beside jobs that filled the machine it gave none. It gets five attempts of 1,200 s, alone in CI.
+# The change's netlist is proved equal to the twice-patched RTL in two steps, through the synthesis of that
+# RTL. The proof in one step, with the hints of either synthesis, rests on a search that is not repeatable:
+# at six threads most runs passed in 601 to 782 s, and others gave no answer after 1,200 to 2,820 s.
 COMPACT_ECO_MAKE = $(MAKE) BUILD=$(COMPACT_ECO_BUILD) DESIGN=$(COMPACT_ECO_DESIGN) CONFIG=$(COMPACT_ECO_CONFIG) \
   THREADS=$(COMPACT_THREADS) TB=$(COMPACT_ECO_SOURCES)/tb ECO_DATABASE=1 \
-  EQUIVALENCE_HINTS=$(COMPACT_BUILD)/synth/hints EQUIVALENCE_BUDGET_S=1200 EQUIVALENCE_ATTEMPTS=5 \
   SIM_DEFINES='+define+CASE_DIR=\"$(COMPACT_ECO_SOURCES)/tests/cases\"'
 
 .PHONY: compact-eco compact-eco-sources compact-eco-flow compact-eco-ci compact-eco-equivalence compact-eco-checks \
@@ -66,14 +65,14 @@ compact-eco-frozen: compact-eco-flow
 compact-eco-ci: compact-eco-function digests-case compact-eco-frozen
 	$(COMPACT_ECO_MAKE) check-floorplan-eco check-floorplan-eco-case scan-chains-eco-case slack
 
-# equivalence of the change's netlist with the twice-patched RTL, which CI runs alone after everything else
+# equivalence of the change's netlist with the twice-patched RTL, and the second step's bad input
 compact-eco-equivalence: compact-eco-flow
-	$(COMPACT_ECO_MAKE) equivalence
+	$(COMPACT_ECO_MAKE) equivalence-synthesis equivalence-layout equivalence-layout-case
 
 # every own check on the change's netlist and layout, as for release 1.3
 compact-eco-checks: compact-eco-flow
 	$(COMPACT_ECO_MAKE) check-floorplan-eco check-floorplan-eco-case scan-chains-eco-case slack scan-shift x-check gating \
-	  equivalence views \
+	  equivalence-synthesis equivalence-layout views \
 	  power clock-tree eco-spares-picture
 
 signoff-compact-eco: compact-eco-checks compact-eco-frozen
