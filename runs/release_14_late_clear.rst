@@ -226,7 +226,9 @@ would. CI and ``make signoff`` now run the two steps (80196cb for the script,
 the make files in the commit after it). The second step's bad input, the
 changed gate of release 1.1's case on the change's netlist, gives a difference
 but names five other instances as suspects, so that case holds the verdict
-alone.
+alone. The CI dry run of 1f98985 (clean checkout, empty HOME) passed in
+1,867 s, with the two steps equivalent in 25 and 22 s and the bad input not
+equivalent in 67 s, and printed no failed step.
 
 Frozen check
 ------------
